@@ -252,14 +252,14 @@ The ingress counts beats from 0. A codeword is accepted only when
 Each beat is written to the loading channel bank at address j, and its
 contribution (section 2.4) is added to the loading syndrome (beat 0 loads it,
 later beats XOR into it), so a discarded fragment never reaches the decoder.
-A beat's contribution takes three cycles after the input register. The
+A beat's contribution takes four cycles after the input register. The
 beat and its shifts are registered once more, with the shifts copied for
 each quarter of the lanes, because one shift bit selects 128 muxes across
-the lane stack. Levels 0 to 3 of the four rotations run in the next cycle,
-and levels 4 to 6 run with the XOR in the cycle after it, from registered
-copies of the upper shift bits. The zero flag of the loading syndrome
-follows one cycle after its last update, and ``load_waiting`` rises in the
-cycle after that.
+the lane stack. Levels 0 and 1 of the four rotations run in the next cycle,
+levels 2 to 4 in the cycle after it, and levels 5 and 6 with the XOR in the
+third, each later cycle from registered copies of its shift bits. The zero
+flag of the loading syndrome follows one cycle after its last update, and
+``load_waiting`` rises in the cycle after that.
 Each accepted codeword takes the next 8-bit sequence number, counted from 0
 after a core reset.
 

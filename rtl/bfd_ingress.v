@@ -89,14 +89,15 @@ module bfd_ingress (
     // ========================================================================
 
     // A beat is written to its bank in the cycle after its transfer. Its
-    // rotation takes the next two cycles, the sum the one after, and the
-    // zero flag follows one cycle later.
+    // rotation takes the next three cycles, the last of them with the sum,
+    // and the zero flag follows one cycle later.
     reg       beat_valid;
     reg       beat_first;
     reg       beat_last;
     reg       beat_at_end;
     reg [6:0] write_column;
     reg       settle;
+    reg       settle_mid;
     reg       settle_add;
     reg       settle_zero;
 
@@ -104,12 +105,14 @@ module bfd_ingress (
         if (core_reset) begin
             beat_valid  <= 1'b0;
             settle      <= 1'b0;
+            settle_mid  <= 1'b0;
             settle_add  <= 1'b0;
             settle_zero <= 1'b0;
         end else begin
             beat_valid  <= framed;
             settle      <= beat_valid;
-            settle_add  <= settle;
+            settle_mid  <= settle;
+            settle_add  <= settle_mid;
             settle_zero <= settle_add;
         end
     end
@@ -183,6 +186,7 @@ module bfd_ingress (
     // ========================================================================
 
     reg       accept_settle;
+    reg       accept_mid;
     reg       accept_add;
     reg       accept_zero;
     reg [7:0] sequence_number;
@@ -192,19 +196,21 @@ module bfd_ingress (
         if (core_reset) begin
             accepted      <= 1'b0;
             accept_settle <= 1'b0;
+            accept_mid    <= 1'b0;
             accept_add    <= 1'b0;
             accept_zero   <= 1'b0;
             load_waiting  <= 1'b0;
         end else begin
             accepted      <= frame_complete;
             accept_settle <= accepted;
-            accept_add    <= accept_settle;
+            accept_mid    <= accept_settle;
+            accept_add    <= accept_mid;
             accept_zero   <= accept_add;
             load_waiting  <= accept_zero | (load_waiting & ~start);
         end
     end
 
-    wire codeword_held = accepted | accept_settle | accept_add | accept_zero | load_waiting;
+    wire codeword_held = accepted | accept_settle | accept_mid | accept_add | accept_zero | load_waiting;
 
     reg ready;
 
@@ -231,7 +237,7 @@ module bfd_ingress (
 
     assign load_sequence = sequence_number;
 
-    assign ingress_idle = ready & ~discarding & (beat_count == 7'd0) & ~beat_valid & ~settle & ~settle_add & ~settle_zero;
+    assign ingress_idle = ready & ~discarding & (beat_count == 7'd0) & ~beat_valid & ~settle & ~settle_mid & ~settle_add & ~settle_zero;
 
     // ========================================================================
     // Channel banks
@@ -280,6 +286,6 @@ module bfd_ingress (
     // ========================================================================
 
     // Forced on during reset so that every branch register sees it
-    assign ingress_clock_enable = beat_valid | settle | settle_add | settle_zero | decode_active | core_reset;
+    assign ingress_clock_enable = beat_valid | settle | settle_mid | settle_add | settle_zero | decode_active | core_reset;
 
 endmodule

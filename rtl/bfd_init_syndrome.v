@@ -50,40 +50,58 @@ module bfd_init_syndrome (
     // Beat contribution, ROT(d, s(r, j)) per block row
     // ------------------------------------------------------------------------
 
-    // Levels 0 to 3 run before the contribution register and levels 4 to 6
-    // with the XOR after it, from registered copies of the upper shift bits.
-    wire [511:0]        partial;
-    reg  [511:0]        contribution_q;
-    reg  [12*GROUPS-1:0] shift_upper;
-    wire [511:0]        contribution;
+    // The seven mux levels are split over three cycles: levels 0 and 1 into
+    // the first partial register, levels 2 to 4 into the second, and levels
+    // 5 and 6 with the XOR into the syndrome. Each later cycle takes its
+    // shift bits from registered copies, so that no shift bit crosses the
+    // lane stack in the cycle that uses it.
+    wire [511:0]         partial_low;
+    wire [511:0]         partial_mid;
+    wire [511:0]         contribution;
+    reg  [511:0]         low_q;
+    reg  [511:0]         mid_q;
+    reg  [20*GROUPS-1:0] shift_mid;
+    reg  [8*GROUPS-1:0]  shift_upper;
 
     genvar row;
     generate
         for (row = 0; row < 4; row = row + 1) begin : g_row
             wire [7*GROUPS-1:0] amount_low;
+            wire [7*GROUPS-1:0] amount_mid;
             wire [7*GROUPS-1:0] amount_high;
 
             for (group = 0; group < GROUPS; group = group + 1) begin : g_group
-                assign amount_low[7 * group + 6:7 * group]  = {3'd0, shift_q[28 * group + 7 * row + 3:28 * group + 7 * row]};
-                assign amount_high[7 * group + 6:7 * group] = {shift_upper[12 * group + 3 * row + 2:12 * group + 3 * row], 4'd0};
+                assign amount_low[7 * group + 6:7 * group]  = {5'd0, shift_q[28 * group + 7 * row + 1:28 * group + 7 * row]};
+                assign amount_mid[7 * group + 6:7 * group]  = {2'd0, shift_mid[20 * group + 5 * row + 2:20 * group + 5 * row], 2'd0};
+                assign amount_high[7 * group + 6:7 * group] = {shift_upper[8 * group + 2 * row + 1:8 * group + 2 * row], 5'd0};
             end
 
             bfd_rotator #(
                 .GROUPS (GROUPS),
                 .FIRST  (0),
-                .LAST   (3)
+                .LAST   (1)
             ) u_rotator_low (
                 .data_in  (data_q),
                 .amount   (amount_low),
-                .data_out (partial[128 * row + 127:128 * row])
+                .data_out (partial_low[128 * row + 127:128 * row])
             );
 
             bfd_rotator #(
                 .GROUPS (GROUPS),
-                .FIRST  (4),
+                .FIRST  (2),
+                .LAST   (4)
+            ) u_rotator_mid (
+                .data_in  (low_q[128 * row + 127:128 * row]),
+                .amount   (amount_mid),
+                .data_out (partial_mid[128 * row + 127:128 * row])
+            );
+
+            bfd_rotator #(
+                .GROUPS (GROUPS),
+                .FIRST  (5),
                 .LAST   (6)
             ) u_rotator_high (
-                .data_in  (contribution_q[128 * row + 127:128 * row]),
+                .data_in  (mid_q[128 * row + 127:128 * row]),
                 .amount   (amount_high),
                 .data_out (contribution[128 * row + 127:128 * row])
             );
@@ -91,15 +109,23 @@ module bfd_init_syndrome (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Contribution register
+    // Partial registers
     // ------------------------------------------------------------------------
 
+    reg mid_valid;
+    reg mid_first;
     reg add_valid;
     reg add_first;
 
     always @(posedge clk) begin
         if (stage_valid) begin
-            contribution_q <= partial;
+            low_q <= partial_low;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (mid_valid) begin
+            mid_q <= partial_mid;
         end
     end
 
@@ -108,10 +134,20 @@ module bfd_init_syndrome (
             (* keep *)
             always @(posedge clk) begin
                 if (stage_valid) begin
-                    shift_upper[12 * group + 11:12 * group] <= {shift_q[28 * group + 27:28 * group + 25],
-                                                                shift_q[28 * group + 20:28 * group + 18],
-                                                                shift_q[28 * group + 13:28 * group + 11],
-                                                                shift_q[28 * group + 6:28 * group + 4]};
+                    shift_mid[20 * group + 19:20 * group] <= {shift_q[28 * group + 27:28 * group + 23],
+                                                              shift_q[28 * group + 20:28 * group + 16],
+                                                              shift_q[28 * group + 13:28 * group + 9],
+                                                              shift_q[28 * group + 6:28 * group + 2]};
+                end
+            end
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (mid_valid) begin
+                    shift_upper[8 * group + 7:8 * group] <= {shift_mid[20 * group + 19:20 * group + 18],
+                                                             shift_mid[20 * group + 14:20 * group + 13],
+                                                             shift_mid[20 * group + 9:20 * group + 8],
+                                                             shift_mid[20 * group + 4:20 * group + 3]};
                 end
             end
         end
@@ -121,13 +157,17 @@ module bfd_init_syndrome (
         if (core_reset) begin
             stage_valid <= 1'b0;
             stage_first <= 1'b0;
+            mid_valid   <= 1'b0;
+            mid_first   <= 1'b0;
             add_valid   <= 1'b0;
             add_first   <= 1'b0;
         end else begin
             stage_valid <= beat_valid;
             stage_first <= beat_first;
-            add_valid   <= stage_valid;
-            add_first   <= stage_first;
+            mid_valid   <= stage_valid;
+            mid_first   <= stage_first;
+            add_valid   <= mid_valid;
+            add_first   <= mid_first;
         end
     end
 
