@@ -37,16 +37,30 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-read_mode shift
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-read_mode func
+# In r07 the repair met setup (+0.4 ps), and legalizing its cells with the
+# hold buffers and routing them again took the slow corner to -129.9 ps. So
+# the repair runs again on the new routes while setup is still missed, up
+# to the rounds that the settings allow.
+proc repair_round {round} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::setup_margin -verbose
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -verbose
+    read_mode shift
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -verbose
+    read_mode func
 
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental -congestion_report_file $::report_dir/grt_congestion_repair_timing_$round.rpt
+    estimate_parasitics -global_routing
+    set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+    puts [format "repair round %d: setup %.1f ps after legalizing and routing again" $round $slack]
+    return $slack
+}
+
+for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
+    if {[repair_round $round] >= 0} break
+}
 
 # -----------------------------------------------------------------------------
 # Antennas

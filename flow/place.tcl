@@ -14,8 +14,14 @@ estimate_parasitics -placement
 # Electrical repair
 # -----------------------------------------------------------------------------
 
+# Both modes hold scan_en and scan_mode by case analysis, so buffer_ports
+# and repair_design would skip them and leave scan_en as one net to every
+# scan flop. They are released for the electrical repair alone, which then
+# builds a buffer tree for them, and held again before any timing.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
 repair_design
+read_mode func
 
 # -----------------------------------------------------------------------------
 # Legal placement

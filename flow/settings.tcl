@@ -134,6 +134,7 @@ set cts_wire_layer      M5
 set branch_gates        {u_gate_ingress u_gate_decode u_gate_handoff}
 set setup_margin        0
 set hold_margin         10
+set grt_repair_rounds   3
 
 # -----------------------------------------------------------------------------
 # Routing
