@@ -46,7 +46,8 @@
                  "+test=reset_core",
                  "+test=reset_fabric",
                  "+test=reset_both",
-                 "+test=reset_handshake"]
+                 "+test=reset_handshake",
+                 "+test=idle"]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",

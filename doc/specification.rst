@@ -878,9 +878,12 @@ Run              Contents
 ================ ============================================================
 workload         a stream of three-iteration codewords with both ready inputs
                  at 1, printing ``FIGURE codeword_cycles`` and
-                 ``FIGURE lanes``, followed by an idle window with both clocks
-                 running. It prints the bounds of both windows and gives the
-                 activity for the power check and the idle ratio.
+                 ``FIGURE lanes``. It gives the activity for the power check
+                 and the workload side of the idle ratio.
+idle             one codeword through the decoder, then 2,000 core cycles
+                 with both clocks running and no traffic, bounded by
+                 ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``. It gives
+                 the activity of the idle side of the idle ratio.
 back-to-back     error-free, iteration-1 and three-iteration codewords back to
                  back, with the assertion that the working memory's read port
                  has one user per cycle
@@ -920,7 +923,9 @@ four-state       a short Icarus run from an unknown state, in which no control
                  ``fb_valid``, ``fb_last``, ``ahb_hreadyout``, ``ahb_hresp``)
                  is unknown after reset
 idle ratio       standard-cell power of the idle window over that of the
-                 workload, at most 15%
+                 workload, at most 15%, from two power runs of the sign-off
+                 command on the final netlist (the idle run's window, and the
+                 workload run)
 SLVT share       SLVT cells of the final netlist, at most 28%
 floorplan        utilization, keep-outs, band width, macro positions and
                  orientations, pin edges, scan chains and routing layers of
