@@ -39,6 +39,7 @@ GRT_INPUTS       := $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl
 ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl
 FINAL_INPUTS     := $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/final.tcl
 GDS_INPUTS       := $(BUILD)/6_final.odb flow/settings.tcl flow/gds.tcl
+VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl
 
 # A stage runs again only when the content of its inputs changes, because
 # the build folder outlives the checkout and file dates say nothing.
@@ -59,7 +60,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan gpl place place-report check-floorplan ci ci-function ci-layout signoff own-checks cts grt route final gds clean FORCE
+.PHONY: all synth floorplan gpl place place-report check-floorplan ci ci-function ci-layout signoff own-checks cts grt route final gds views clean FORCE
 
 all: place
 
@@ -77,6 +78,7 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
+views: $(BUILD)/views/bfd_top.lef $(BUILD)/views/bfd_top_ss.lib $(BUILD)/views/bfd_top_ff.lib
 
 $(STAMPS)/synth.sha256: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$(shell $(YOSYS) -V) LANES=$(LANES))
@@ -139,6 +141,17 @@ $(STAMPS)/gds.sha256: $(GDS_INPUTS) FORCE
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sha256
 	$(call run_stage,gds,tclsh flow/gds.tcl)
 
+# The LEF session writes the other views too. Each Liberty view has a
+# session of its own, with one corner loaded.
+$(STAMPS)/views.sha256: $(VIEWS_INPUTS) FORCE
+	$(call content_stamp,$(shell openroad -version))
+
+$(BUILD)/views/bfd_top.lef: $(STAMPS)/views.sha256
+	$(call run_stage,views,$(OPENROAD) flow/views.tcl)
+
+$(BUILD)/views/bfd_top_%.lib: $(STAMPS)/views.sha256
+	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -153,6 +166,7 @@ own-checks: $(BUILD)/6_final.gds
 	scripts/four_state.sh rtl $(BUILD)/four_state/rtl
 	scripts/four_state.sh $(BUILD)/6_final.v $(BUILD)/four_state/final
 	DESIGN_FILE=$(BUILD)/6_final.odb $(OPENROAD) scripts/cell_share.tcl
+	python3 scripts/idle_ratio.py --work $(BUILD)/idle_ratio
 
 check-floorplan: $(PLACED_DB) $(BUILD)/2_floorplan.odb
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
