@@ -38,7 +38,7 @@ CTS_INPUTS       := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl
 GRT_INPUTS       := $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl
 ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl
 FINAL_INPUTS     := $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/final.tcl
-GDS_INPUTS       := $(BUILD)/6_final.odb flow/settings.tcl flow/gds.tcl
+GDS_INPUTS       := $(BUILD)/6_final.odb flow/settings.tcl flow/gds.tcl flow/gds_image.py
 VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl
 
 # A stage runs again only when the content of its inputs changes, because

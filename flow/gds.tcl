@@ -43,3 +43,11 @@ exec >@stdout 2>@stderr klayout -zz \
     -rd layer_map= \
     -r $utility_dir/def2stream.py
 puts "wrote $build_dir/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+file mkdir $build_dir/reports
+exec >@stdout 2>@stderr klayout -zz -r flow/gds_image.py \
+    -rd gds=$build_dir/6_final.gds -rd image=$build_dir/reports/final.png

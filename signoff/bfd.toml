@@ -6,10 +6,14 @@ include = "signoff/bfd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Another run's folder can be judged with -D build=FOLDER
+[vars]
+build = "build/bfd"
+
 [files]
-synth = "build/bfd/1_synth.v"
-odb   = "build/bfd/6_final.odb"
-gds   = "build/bfd/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
