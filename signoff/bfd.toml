@@ -61,3 +61,32 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.445]
 output_ns = [0.0, 0.445]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.config_request", "u_ahb_regs.snapshot_request", "u_counters.config_ack",
+          "u_counters.config_valid", "u_counters.core_idle", "u_counters.snapshot_ack"]
+reason = "four-phase request and acknowledge levels and static status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.release_stage1", "u_core_reset.release_stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.held_threshold_hi", "u_ahb_regs.held_threshold_lo", "u_ahb_regs.held_trend"]
+to     = ["u_counters.staged_config"]
+reason = "held stable while config_request is up; staged_config loads on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.snapshot_held"]
+to     = ["u_ahb_regs.snapshot"]
+reason = "held stable while snapshot_ack is up; the fabric copy loads on the synchronized acknowledge"
