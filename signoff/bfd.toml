@@ -90,3 +90,22 @@ scheme = "qualified"
 from   = ["u_counters.snapshot_held"]
 to     = ["u_ahb_regs.snapshot"]
 reason = "held stable while snapshot_ack is up; the fabric copy loads on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores address bits 1:0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are handled alike, so only htrans[1] selects an address phase"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has bits 31:30; unused bits are ignored on write"
