@@ -931,7 +931,10 @@ floorplan        utilization, keep-outs, band width, macro positions and
                  orientations, pin edges, scan chains and routing layers of
                  the placed design and the flow's settings (run in CI)
 clock slew       where the SDC limits clock-path slew, the slew at every pin of
-                 the clock tree at each corner and mode on the final layout
+                 the clock tree at each corner and mode on the final layout.
+                 The mode SDCs set no clock-path limit, so the script is not
+                 needed, and the Liberty limits apply to clock pins as to any
+                 other (sign-off electrical check)
 ================ ============================================================
 
 Flat timing across a hierarchy does not apply, because the macro is flat. The
