@@ -213,26 +213,49 @@ proc check_supplies {placed} {
 # -----------------------------------------------------------------------------
 
 # The legalizer keeps every cell outside a group out of its region, so new
-# clock and repair buffers that landed in the ingress region join its group
-# first. Hold buffers on the west ports start at their pins, just outside
-# the core, hence the margin. A failed legalization leaves its database for
-# inspection.
-proc legalize {} {
+# clock, port and repair buffers that landed in a region join its group
+# first. Buffers on the west ports start at their pins, just outside the
+# core, so a region's sides on the core boundary are widened by the margin.
+proc join_regions {} {
     set block  [ord::get_db_block]
-    set group  [$block findGroup ingress]
-    set region [lindex [[$group getRegion] getBoundaries] 0]
+    set core   [$block getCoreArea]
     set margin [ord::microns_to_dbu $::core_margin]
-    set joined 0
+    set boxes  {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set box [lindex [$region getBoundaries] 0]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x0 <= [$core xMin]} { set x0 [expr {$x0 - $margin}] }
+        if {$y0 <= [$core yMin]} { set y0 [expr {$y0 - $margin}] }
+        if {$x1 >= [$core xMax]} { set x1 [expr {$x1 + $margin}] }
+        if {$y1 >= [$core yMax]} { set y1 [expr {$y1 + $margin}] }
+        lappend boxes [list $group $x0 $y0 $x1 $y1]
+        set joined([$group getName]) 0
+    }
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
         lassign [$inst getLocation] x y
-        if {$x >= [$region xMin] - $margin && $x < [$region xMax]
-            && $y >= [$region yMin] - $margin && $y < [$region yMax] + $margin} {
-            $group addInst $inst
-            incr joined
+        foreach entry $boxes {
+            lassign $entry group x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined([$group getName])
+                break
+            }
         }
     }
-    puts "cells joining the ingress group: $joined"
+    foreach name [lsort [array names joined]] {
+        puts "cells joining the $name group: $joined($name)"
+    }
+}
+
+# A failed legalization leaves its database for inspection
+proc legalize {} {
+    join_regions
     if {[catch detailed_placement message]} {
         write_db $::build_dir/legalize-failed.odb
         error $message

@@ -223,22 +223,98 @@ puts "clock gates tied open and removed: $bypassed"
 source flow/scan_replace.tcl
 
 # -----------------------------------------------------------------------------
-# Ingress region
+# Ingress regions
 # -----------------------------------------------------------------------------
 
-# The ingress unit, with its initial-syndrome rotators, is held in the west
-# group around the banks, so that the decode band carries only the decode
-# loop. The region is set after the scan swap, which makes new instances.
+# The ingress unit is held in the west, so that the decode band carries only
+# the decode loop. Its input register, bank fan-out and read mux stay in the
+# bank rows, and the initial-syndrome rows go above (rows 0 and 1) and below
+# (rows 2 and 3) the banks. In r07 and r08 a single west region let the
+# placer pile the rotators into the 20 um channel, and their wires took
+# 130 ps at global route. The regions are set after the scan swap, which
+# makes new instances.
 set ingress_east [expr {$bank_east_x + $bank_width + $minimum_channel}]
-set region [odb::dbRegion_create $block ingress]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $core_y0] \
-    [ord::microns_to_dbu $ingress_east] [ord::microns_to_dbu $core_y1]
-set group [odb::dbGroup_create $region ingress]
-foreach inst [$block getInsts] {
-    if {[string match u_ingress/* [$inst getName]]} {
-        $group addInst $inst
+set bank_y0      [expr {$bank_y - $macro_halo}]
+set bank_y1      [expr {$bank_y + $bank_height + $macro_halo}]
+
+proc make_region {name x0 y0 x1 y1} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    return [odb::dbGroup_create $region $name]
+}
+
+set group_ingress [make_region ingress $core_x0 $bank_y0 $ingress_east $bank_y1]
+set group_north   [make_region loading_north $core_x0 $bank_y1 $ingress_east $core_y1]
+set group_south   [make_region loading_south $core_x0 $core_y0 $ingress_east $bank_y0]
+
+# Row of an initial-syndrome cell, from its rotator or from the bit of its
+# register (512-bit words by 128, shift copies by their per-row fields)
+proc loading_row {name} {
+    set plain [string map {\\ ""} $name]
+    if {[regexp {^u_ingress/u_init_syndrome/g_row\[(\d)\]} $plain -> row]} {
+        return $row
     }
+    set pattern {^u_ingress/u_init_syndrome/(low_q|mid_q|syndrome|shift_q|shift_mid|shift_upper)\[(\d+)\]}
+    if {![regexp $pattern $plain -> register bit]} {
+        return ""
+    }
+    lassign [dict get {low_q {512 128} mid_q {512 128} syndrome {512 128}
+                       shift_q {28 7} shift_mid {20 5} shift_upper {8 2}} $register] width step
+    return [expr {($bit % $width) / $step}]
+}
+
+set loading_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_ingress/* $name]} continue
+    set row [loading_row $name]
+    if {$row eq ""} {
+        lappend loading_cells $inst
+    } elseif {$row < 2} {
+        $group_north addInst $inst
+    } else {
+        $group_south addInst $inst
+    }
+}
+
+# The other cells of the initial-syndrome unit (sum and enable gates) join
+# the row group of the registers they feed or read, over a few passes.
+# Cells that touch several rows or none, such as the beat register and the
+# clock gates, stay with the ingress group.
+proc neighbour_groups {inst} {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {$group ne "NULL"} {
+                dict set groups [$group getName] $group
+            }
+        }
+    }
+    return $groups
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+    set waiting {}
+    foreach inst $loading_cells {
+        set groups [dict remove [neighbour_groups $inst] ingress]
+        if {[dict size $groups] == 1 && [string match u_ingress/u_init_syndrome/* [$inst getName]]} {
+            [lindex [dict values $groups] 0] addInst $inst
+        } else {
+            lappend waiting $inst
+        }
+    }
+    set loading_cells $waiting
+}
+foreach inst $loading_cells {
+    $group_ingress addInst $inst
+}
+foreach group [list $group_ingress $group_north $group_south] {
+    puts [format "  group %-14s %6d cells" [$group getName] [llength [$group getInsts]]]
 }
 
 # -----------------------------------------------------------------------------

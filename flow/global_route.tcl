@@ -58,8 +58,13 @@ proc repair_round {round} {
     return $slack
 }
 
+# In r08 the second round lost 62 ps more (-139.7 to -201.3 ps), so a
+# round that does not gain ends the repair.
+set best -1e9
 for {set round 1} {$round <= $grt_repair_rounds} {incr round} {
-    if {[repair_round $round] >= 0} break
+    set slack [repair_round $round]
+    if {$slack >= 0 || $slack <= $best} break
+    set best $slack
 }
 
 # -----------------------------------------------------------------------------

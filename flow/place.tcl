@@ -27,22 +27,7 @@ read_mode func
 # Legal placement
 # -----------------------------------------------------------------------------
 
-# The legalizer keeps every cell outside a group out of its region, so the
-# buffers that repair left in the ingress region join the group first. Port
-# buffers start at their pins, just outside the core, hence the margin.
-set block  [ord::get_db_block]
-set group  [$block findGroup ingress]
-set region [lindex [[$group getRegion] getBoundaries] 0]
-set margin [ord::microns_to_dbu $core_margin]
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$region xMin] - $margin && $x < [$region xMax]
-        && $y >= [$region yMin] - $margin && $y < [$region yMax] + $margin} {
-        $group addInst $inst
-    }
-}
-
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
