@@ -13,8 +13,14 @@ if {![grt::have_routes]} {
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# ROUTE_END_ITERATION bounds a trial pass, which then keeps its violations
+set end_iteration $route_end_iteration
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+    set end_iteration $::env(ROUTE_END_ITERATION)
+    puts "detailed route bounded at $end_iteration iterations"
+}
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
 
 # -----------------------------------------------------------------------------
 # Checks and reports
