@@ -21,12 +21,15 @@ r04 2026-12-24 0de5499 64        placement    -127.2    -2,796.4   --       --  
 r05 2026-12-24 d7cc582 64        placement    -50.4     -360.8     --       --        --      56,971, 46%
 r06 2026-12-24 1fdc820 64        placement    +0.2      0.0        --       --        --      56,950, 46%
 r07 2026-12-25 9304b3c 64        global route -129.9    -1,956.0   +4.9 FF  0         see r07 64,997, 49%
+r08 2026-12-25 ae1f4c8 64        global route -139.6    -174.7     -3.8 FF  0         --      68,524, 49%
+r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         --      67,848, 49%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 The records, in this folder, are titled by run: r01 First Placement at 128
 Lanes, r02 Cell Counts at 128 and 64 Lanes, r03 First Placement at 64 Lanes,
 r04 Placement with the Pipelined Loading Syndrome, r05 Placement with the
-Gated Input Register, r06 Placement with Placed Timing Met and r07 First Pass
-through Clock Trees and Routing. The testbench runs are in f01 Testbench,
+Gated Input Register, r06 Placement with Placed Timing Met, r07 First Pass
+through Clock Trees and Routing, r08 Loading Rotation over Three Cycles and
+r09 Loading Rows above and below the Banks. The testbench runs are in f01 Testbench,
 Bench Check and Mutants, and the project's scripts in f02 Scan Shift,
 Four-State and Cell Share Scripts.
