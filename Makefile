@@ -159,14 +159,14 @@ $(BUILD)/views/bfd_top_%.lib: $(STAMPS)/views.sha256
 # The project's own checks on the final netlist and database, then the
 # sign-off command, whose configuration names the files under build/bfd
 signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
 
 own-checks: $(BUILD)/6_final.gds
 	python3 scripts/scan_shift.py $(BUILD)/6_final.v --work $(BUILD)/scan_shift
 	scripts/four_state.sh rtl $(BUILD)/four_state/rtl
 	scripts/four_state.sh $(BUILD)/6_final.v $(BUILD)/four_state/final
 	DESIGN_FILE=$(BUILD)/6_final.odb $(OPENROAD) scripts/cell_share.tcl
-	python3 scripts/idle_ratio.py --work $(BUILD)/idle_ratio
+	python3 scripts/idle_ratio.py --work $(BUILD)/idle_ratio -D build=$(BUILD)
 
 check-floorplan: $(PLACED_DB) $(BUILD)/2_floorplan.odb
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -24,8 +24,10 @@ class RatioError(Exception):
 # Power runs and reports
 # =============================================================================
 
-def run_power(config, folder):
+def run_power(config, folder, defines):
     command = ["signoff", "run", config, "--only", "power", "--out", folder]
+    for define in defines:
+        command += ["-D", define]
     log_path = folder + ".log"
     print(" ".join(command))
     with open(log_path, "w") as log:
@@ -77,6 +79,8 @@ def describe(label, values):
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power of bfd_top against the workload")
     parser.add_argument("--work", required=True, help="folder for the power runs and idle_ratio.txt")
+    parser.add_argument("--define", "-D", action="append", default=[], metavar="NAME=VALUE",
+                        help="passed to signoff run, such as build=build/r09")
     parser.add_argument("--reports", nargs=2, metavar=("IDLE", "WORKLOAD"),
                         help="existing sign-off folders holding report.json, instead of new power runs")
     arguments = parser.parse_args()
@@ -93,7 +97,7 @@ def main():
     try:
         if not arguments.reports:
             for label, config in CONFIGS.items():
-                run_power(config, folders[label])
+                run_power(config, folders[label], arguments.define)
 
         idle = cell_power(folders["idle"])
         workload = cell_power(folders["workload"])
