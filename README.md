@@ -23,70 +23,72 @@ The documents are in `doc/`:
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through detailed placement are in place and met
-their placement targets. The first pass through the clock trees and global
-routing (run r07) misses setup at SS by 129.9 ps on the loading rotators.
-Detailed routing, the final database, the GDS and a full `signoff run`
-have not been run to completion.
+testbench and the flow through global routing are in place, and run r09
+meets setup and hold in both modes at SS and FF on global-route
+parasitics. Detailed routing of r09 was started as a bounded pass; the
+final database, the GDS, the hand-off views and a full `signoff run` have
+not been produced from it yet (see below for what is open).
 
-The figures below come from the run records in `runs/`: r06 at commit
-1fdc820 for placement, r07 at 9304b3c (stage scripts of 1ad9873) for the
-clock trees and global route, f01 for the testbench on 1fdc820 and f02 for
-the project's own scripts.
+The figures below come from the run records in `runs/`: r09 at commit
+59cd0cd for the flow through global routing, f03 for the function checks
+of the RTL of a838192 with the bench of 41b8120, and r06 and f02 for the
+earlier placement and the project's own scripts.
 
-![Placed decoder macro, run r06](doc/images/bfd_place_r06.png)
+![Placed decoder macro, run r09](doc/images/bfd_place_r09.png)
 
-The picture shows run r06 after detailed placement: the channel banks
-`u_ch0` and `u_ch1` at the west with the ingress logic between and around
-them, the decode band in the middle, the working memories at its north-east
-and south-east corners and the handoff buffer `u_hb` at the east edge
-(reduced from the report picture with ImageMagick).
+The picture shows run r09 after detailed placement: the channel banks
+`u_ch0` and `u_ch1` at the west with the input register and write fan-out
+in the channel between them, the initial-syndrome rows 0 and 1 above the
+banks and rows 2 and 3 below them, the decode band in the middle, the
+working memories at its north-east and south-east corners and the handoff
+buffer `u_hb` at the east edge (reduced from the report picture with
+ImageMagick).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 889 ps (1.125 GHz) | setup met after placement at SS, func mode: worst slack +0.2 ps, TNS 0 (estimated parasitics, ideal clocks) | r06 |
-| Core clock, after the tree | 889 ps | -2.2 ps setup at SS, hold +6.4 ps (SS) and +6.5 ps (FF), func mode | r07 |
-| Core clock, global route | 889 ps | **-129.9 ps** setup at SS (TNS -1,956 ps), hold +4.9 ps at FF | r07 |
-| Global-route overflow | none | 0 on M2 to M7, 22.6% of the resources used | r07 |
-| Fabric clock | 4 ns | worst slack +715.6 ps after placement | r06 |
-| Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | f01 |
-| Cells | about 48,000 placed | 56,950 placed standard cells without taps (62,062 synthesized, macros included) | r06 |
+| Core clock, global route | 889 ps (1.125 GHz) | setup +0.5 ps at SS, TNS 0, hold +6.1 ps at FF, func mode, built trees, global-route parasitics | r09 |
+| Core clock, shift mode | 10 ns | setup +688.7 ps at SS, hold +10.3 ps at FF | r09 |
+| Global-route overflow | none | 0 on M2 to M7, 19.6% of the resources used, 536 mm of wire | r09 |
+| Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | f03 |
+| Cells | about 48,000 placed | 67,848 standard cells at global route, taps and fill excluded (64,766 synthesized, macros included) | r09, f03 |
 | LANES | 64 or 128, the nearer count to 48,000 | 64 | r02 |
-| Utilization at the floorplan | 46% | 45.0% (floorplan check, scan flops included); 46% after placement | r05, r06 |
-| Outline aspect | 1.25 | 1.246 (die 187.1 x 150.1 um) | r05 |
-| Decode band | at least 75 um, macro-free | 114.7 um at mid-height | r05 |
-| Band congestion | read before detailed routing | mean 58.5%, 10.6% of tiles above 80% (placement-stage global route) | r06 |
-| Bench | every run passes | 11 of 11 pass (`signoff ... --only lock,design,bench`) | f01 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, six survivors listed | f01 |
+| Utilization at the floorplan | 46% | 44.9% (floorplan check, scan flops included); 49% at global route | r09 |
+| Outline aspect | 1.25 | 1.246 (die 189.8 x 152.3 um) | r09 |
+| Decode band | at least 75 um, macro-free | 117.4 um at mid-height | r09 |
+| SLVT share | at most 28% of cells | 64 SLVT cells at global route (0.1%) | r09 |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 bench items | f03 |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.49% of branches | f03 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, six survivors listed | f03, f01 |
+| Idle power | at most 15% of the workload's | not measured: needs the final netlist | -- |
+| IR drop | at most 3% per rail | not measured: needs the final database | -- |
 
 What is closed:
 
 - Specification, interface, review table, reference model and vectors.
-- RTL of every unit at full size, LANES 64, with placed setup timing met at
-  SS in func mode.
-- Testbench with eleven runs passing in the sign-off bench check, and the
-  mutant bars.
-- Constraints of both modes, the flow through detailed placement, the
-  floorplan check and `signoff run --early` (passing on the globally placed
-  database of r05).
+- RTL of every unit at full size, LANES 64. The loading rotation runs over
+  three cycles (r08), and the loading rows are placed above and below the
+  banks, as the plan's floorplan has them (r09).
+- Testbench with twelve runs, including an idle run for the idle ratio,
+  passing the bench, coverage and mutant checks.
+- Constraints of both modes, the flow through global routing with timing
+  met at SS and FF in both modes, the floorplan check and `signoff run
+  --early` (passing on the globally placed database of r09).
+- `[[crossing]]` and `[[allow]]` entries: crossings and structure pass on
+  the globally routed netlist of r07, used as a stand-in (f03).
+- `make views` (LEF, Liberty at SS and FF each in a session of its own from
+  an SDC without set_driving_cell, netlist, SPEF, SDC per mode, GDS), tried
+  on a stand-in database with estimated parasitics.
 
 What is open:
 
-- Setup at SS after global routing (-129.9 ps), on the loading rotators in
-  the ingress region, whose lanes are not placed in order (r07).
-- `scan_en` drives 5,579 pins with no buffer tree, because port buffering
-  skips inputs under case analysis (r07).
-- Detailed routing (stopped by hand at its third iteration, 18,007
-  violations after the second), fill, the GDS and the hand-off views
-  (`make views` does not exist yet). DRC, LVS, IR drop, power and the idle ratio are not
-  measured.
-- The full `signoff run signoff/bfd.toml` in both modes, coverage and gate
-  simulation.
-- The project's scan shift, four-state and cell share scripts have run on
-  a placed netlist only (f02); the idle ratio and clock slew scripts do not
-  exist yet.
+- Detailed routing to zero violations, fill, the final database, the GDS
+  and the views of r09.
+- The full `signoff run signoff/bfd.toml` in both modes on a final
+  database: every item that it needs is listed in `signoff/pending`.
+- The project's scan shift, four-state, cell share and idle ratio scripts
+  on the final netlist (f02 ran the first three on a placed netlist).
 - Six surviving mutants, each with the reason it changes no port value
-  (f01).
+  (f01); no new test was written for them.
 
 ## Build and test
 
@@ -100,10 +102,11 @@ The test command is:
     make ci
 
 CI runs it through `.ci/run`, which installs pytest first. On a clean clone
-at bec42ee, with an empty HOME and an empty build folder, it passed in
-11 min 22 s on this machine's 15 cores. It runs the model tests, `signoff run signoff/bfd.toml --only lock,design,bench`,
-the flow through global placement, `signoff run --early` on the placed
-database and the floorplan check. The flow stages are make targets:
+at 9b3fb00, with an empty HOME and an empty build folder, it passed in
+14 min 11 s on this machine's 15 cores. It runs the model tests, `signoff
+run signoff/bfd.toml --only lock,design,bench,mutants`, the flow through
+global placement, `signoff run --early` on the placed database and the
+floorplan check. The flow stages are make targets:
 
 | Target | Result |
 |---|---|
@@ -114,6 +117,7 @@ database and the floorplan check. The flow stages are make targets:
 | `make place-report` | timing, congestion and the layout picture in `build/bfd/reports/` |
 | `make cts`, `make grt`, `make route` | clock trees with repair at SS and FF, global route with repair, detailed route |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
+| `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode, GDS |
 | `make signoff` | the project's own checks and `signoff run signoff/bfd.toml` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
@@ -132,6 +136,6 @@ OpenROAD thread count, and results repeat exactly at a fixed count.
 | `sim/` | simulation models of the two memories |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow scripts, one per stage, and the settings |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state, cell share, idle ratio |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
