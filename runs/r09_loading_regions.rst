@@ -68,3 +68,34 @@ shift  FF     +789.0    +10.3    0.0            0.0
 Standard cells numbered 67,848 (taps and fill excluded) at 49%
 utilization. Stage times with 6 threads: floorplan 164 s, global placement
 359 s, placement 134 s, clock trees 530 s, global route 1,763 s.
+
+4 Detailed route
+----------------
+
+Detailed routing ran with 14 threads (``ROUTE_END_ITERATION=8 make route
+BUILD=build/r09 NUM_THREADS=14``). The router's count fell quickly at
+first and then slowly, and from the fourth iteration on most of each
+iteration's time went to one worker at a time (about 45 minutes of CPU in
+30 minutes of wall time):
+
+========= ========== ==========
+Iteration Violations Wall time
+========= ========== ==========
+0         14,277     16 min
+1         2,764      21 min
+2         2,604      9 min
+3         1,544      27 min
+4         1,344      29 min
+5         1,229      31 min
+6         1,103      about 25 min
+7         982        about 24 min
+========= ========== ==========
+
+In r07 the same router had 33,088 and 18,007 after the first two
+iterations. After iteration 5 the markers were spread over M2 to M5
+(eolKeepOut 174/144/186/71, shorts 107/123/62/18 on M2/M3/M4/M5). The
+peak memory was 25.4 GB. A bound of eight ends after iteration 8, not 7,
+and the run was stopped by hand in iteration 8 after 11,688 s, to land
+the work within the session, so no routed database was written. The
+final stage, the GDS, the views and the sign-off run of this pass remain
+to be done, from ``build/r09/5_1_grt.odb`` with no bound on the router.

@@ -22,8 +22,11 @@ r05 2026-12-24 d7cc582 64        placement    -50.4     -360.8     --       --  
 r06 2026-12-24 1fdc820 64        placement    +0.2      0.0        --       --        --      56,950, 46%
 r07 2026-12-25 9304b3c 64        global route -129.9    -1,956.0   +4.9 FF  0         see r07 64,997, 49%
 r08 2026-12-25 ae1f4c8 64        global route -139.6    -174.7     -3.8 FF  0         --      68,524, 49%
-r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         --      67,848, 49%
+r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         982     67,848, 49%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
+
+The DRC figure of r09 is the router's count after iteration 7 of a detailed
+route that was stopped in iteration 8, with no routed database.
 
 The records, in this folder, are titled by run: r01 First Placement at 128
 Lanes, r02 Cell Counts at 128 and 64 Lanes, r03 First Placement at 64 Lanes,

@@ -25,9 +25,10 @@ The documents are in `doc/`:
 The design is **not signed off**. The RTL, the reference model, the
 testbench and the flow through global routing are in place, and run r09
 meets setup and hold in both modes at SS and FF on global-route
-parasitics. Detailed routing of r09 was started as a bounded pass; the
-final database, the GDS, the hand-off views and a full `signoff run` have
-not been produced from it yet (see below for what is open).
+parasitics. Its detailed route came down from 14,277 router violations to
+982 in eight iterations and was stopped in the ninth, with no routed
+database. The final database, the GDS, the hand-off views and a full
+`signoff run` have not been produced yet (see below for what is open).
 
 The figures below come from the run records in `runs/`: r09 at commit
 59cd0cd for the flow through global routing, f03 for the function checks
@@ -49,6 +50,7 @@ ImageMagick).
 | Core clock, global route | 889 ps (1.125 GHz) | setup +0.5 ps at SS, TNS 0, hold +6.1 ps at FF, func mode, built trees, global-route parasitics | r09 |
 | Core clock, shift mode | 10 ns | setup +688.7 ps at SS, hold +10.3 ps at FF | r09 |
 | Global-route overflow | none | 0 on M2 to M7, 19.6% of the resources used, 536 mm of wire | r09 |
+| Router violations | none | 982 after iteration 7, run stopped in iteration 8 (no routed database) | r09 |
 | Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | f03 |
 | Cells | about 48,000 placed | 67,848 standard cells at global route, taps and fill excluded (64,766 synthesized, macros included) | r09, f03 |
 | LANES | 64 or 128, the nearer count to 48,000 | 64 | r02 |
@@ -81,8 +83,9 @@ What is closed:
 
 What is open:
 
-- Detailed routing to zero violations, fill, the final database, the GDS
-  and the views of r09.
+- Detailed routing of r09 to zero violations (982 left after eight
+  iterations, where most of each iteration's time went to one worker),
+  fill, the final database, the GDS and the views.
 - The full `signoff run signoff/bfd.toml` in both modes on a final
   database: every item that it needs is listed in `signoff/pending`.
 - The project's scan shift, four-state, cell share and idle ratio scripts
