@@ -14,7 +14,12 @@ set_parasitic_estimates
 # Global route
 # -----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+# In r09 global route put 36% on M2 and 33% on M3 against 2% on M7, and
+# detailed routing then spent half an hour an iteration on a few crowded
+# workers. The pin layers keep more room, so longer wires go up.
+foreach {layer adjustment} {M2 0.55 M3 0.40 M4 0.25 M5 0.15 M6 0.15 M7 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 
 # Overflow stops the stage, because detailed routing starts only from a

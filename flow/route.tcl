@@ -20,7 +20,8 @@ if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne "
     puts "detailed route bounded at $end_iteration iterations"
 }
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
+    -droute_end_iter $end_iteration -verbose 1
 
 # -----------------------------------------------------------------------------
 # Checks and reports
