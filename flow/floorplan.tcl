@@ -282,12 +282,17 @@ foreach inst [$block getInsts] {
 # The other cells of the initial-syndrome unit (sum and enable gates) join
 # the row group of the registers they feed or read, over a few passes.
 # Cells that touch several rows or none, such as the beat register and the
-# clock gates, stay with the ingress group.
+# clock gates, stay with the ingress group. Broadcast nets, such as the load
+# and accumulate selects of all 512 bits, say nothing of a cell's row. In
+# r09 they kept 760 next-state gates of the syndrome in the ingress group,
+# packed east of the upper bank, and detailed routing spent most of its time
+# on 2,300 violations there.
 proc neighbour_groups {inst} {
     set groups {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net getITermCount] > $::broadcast_pins} continue
         foreach other [$net getITerms] {
             set group [[$other getInst] getGroup]
             if {$group ne "NULL"} {
@@ -298,6 +303,7 @@ proc neighbour_groups {inst} {
     return $groups
 }
 
+set broadcast_pins 32
 for {set pass 0} {$pass < 4} {incr pass} {
     set waiting {}
     foreach inst $loading_cells {

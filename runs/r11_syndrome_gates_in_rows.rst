@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. r11_syndrome_gates_in_rows.rst  Next-state gates of the loading syndrome in their rows
+.. ===========================================================================
+
+r11 Next-State Gates of the Loading Syndrome in their Rows
+==========================================================
+
+Run on 2026-12-25 from synthesis of r09 (``make grt BUILD=build/r11
+NUM_THREADS=8``, then the detailed route by hand with 10 threads). The
+floorplan groups change as below, and the global route keeps the layer
+adjustments of r10.
+
+1 Cause
+-------
+
+The detailed-route markers of r09 and r10 were read by location after
+iterations 1 and 2. Of the 2,604 markers left after iteration 2 of r09,
+2,349 lay in a 30 by 20 um area east of the upper channel bank's top corner
+(x 50 to 80 um, y 110 to 130 um), on the nets of the initial-syndrome unit.
+That area held 638 cells of the ingress group: AO22, OR4 and AND3 gates of
+the loading syndrome's next state, with select nets of 51 to 167 pins
+packed into 11 by 5 um::
+
+    net3004 pins 167 driver place3004 BUFx6f 69.3 117.5 | sinks x 56.7-67.8 y 115.0-119.6
+    net3378 pins 164 driver place3378 BUFx5  69.3 119.9 | sinks x 56.7-67.8 y 115.3-119.6
+
+The floorplan gives a gate the row group of its neighbours when exactly one
+row group is among them. The load and accumulate selects reach every bit
+of all four rows, so every next-state gate saw both row groups and stayed in
+the ingress group, against the region's east edge.
+
+2 Fix
+-----
+
+Nets of more than 32 pins are left out when the floorplan looks for a
+gate's row. The groups became:
+
+=============== ======== ========
+Group           r09      r11
+=============== ======== ========
+ingress         2,309    1,553
+loading_north   7,174    7,942
+loading_south   7,954    7,942
+=============== ======== ========
+
+3 Clock trees and global route
+------------------------------
+
+After the tree, setup at SS in func mode read +3.5 ps and hold at FF
++6.5 ps, with 6,727 hold buffers (r09: 3,808). Global routing left no
+overflow with 505 mm of wire (r09: 536 mm), and one round of repair met
+setup:
+
+====== ====== ========= ======== ============== =============
+Mode   Corner Setup ps  Hold ps  Setup TNS ps   Hold TNS ps
+====== ====== ========= ======== ============== =============
+func   SS     +1.0      +17.8    0.0            0.0
+func   FF     +136.7    +6.6     0.0            0.0
+shift  SS     +712.8    +24.5    0.0            0.0
+shift  FF     +805.8    +6.5     0.0            0.0
+====== ====== ========= ======== ============== =============
+
+Standard cells numbered 67,030 at 49% utilization. Stage times with 8
+threads: floorplan 85 s, global placement 448 s, placement 132 s, clock
+trees 505 s, global route 996 s.
+
+4 Detailed route
+----------------
+
+The first detailed route (8 threads) was ended by the kernel's
+out-of-memory killer in iteration 1 (22 GB resident), while an ECO trial and
+the sign-off run of r09 shared the machine's 48 GB, and was started again
+with 10 threads.
