@@ -37,7 +37,8 @@ REPORT_INPUTS    := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/report_place.tcl 
 CTS_INPUTS       := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl
 GRT_INPUTS       := $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl
 ROUTE_INPUTS     := $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/route.tcl
-FINAL_INPUTS     := $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/final.tcl
+ECO_INPUTS       := $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl
+FINAL_INPUTS     := $(BUILD)/5_3_eco.odb $(FLOW_COMMON) flow/final.tcl
 GDS_INPUTS       := $(BUILD)/6_final.odb flow/settings.tcl flow/gds.tcl flow/gds_image.py
 VIEWS_INPUTS     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl
 
@@ -60,7 +61,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan gpl place place-report check-floorplan ci ci-function ci-layout signoff own-checks cts grt route final gds views clean FORCE
+.PHONY: all synth floorplan gpl place place-report check-floorplan ci ci-function ci-layout signoff own-checks cts grt route eco final gds views clean FORCE
 
 all: place
 
@@ -76,6 +77,7 @@ place-report: $(BUILD)/reports/place.png
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/bfd_top.lef $(BUILD)/views/bfd_top_ss.lib $(BUILD)/views/bfd_top_ff.lib
@@ -127,6 +129,12 @@ $(STAMPS)/route.sha256: $(ROUTE_INPUTS) FORCE
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+$(STAMPS)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(shell openroad -version))
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 $(STAMPS)/final.sha256: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,$(shell openroad -version))

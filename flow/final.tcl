@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 read_corner_views
 exclude_cells
 set ::clock_tree_built 1

@@ -223,6 +223,19 @@ puts "clock gates tied open and removed: $bypassed"
 source flow/scan_replace.tcl
 
 # -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for a constant module input, which in r09
+# drove 512 rotator inputs across the decode band with a 2.4 ns slew. Each
+# constant input gets a tie cell of its own.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
+
+# -----------------------------------------------------------------------------
 # Ingress regions
 # -----------------------------------------------------------------------------
 

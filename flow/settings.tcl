@@ -148,6 +148,7 @@ set route_end_iteration 64
 # -----------------------------------------------------------------------------
 
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires
-set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires. Rows that hold repair-flavour cells need that
+# flavour's fillers beside them (DPL-0050 in r09).
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty     {fakeram.*|fakeregfile.*}

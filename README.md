@@ -119,6 +119,7 @@ floorplan check. The flow stages are make targets:
 | `make place` | `build/bfd/3_2_place.odb`, electrical repair and detailed placement |
 | `make place-report` | timing, congestion and the layout picture in `build/bfd/reports/` |
 | `make cts`, `make grt`, `make route` | clock trees with repair at SS and FF, global route with repair, detailed route |
+| `make eco` | `build/bfd/5_3_eco.odb`: tie cells, slew, setup and hold repaired on extracted parasitics, touched nets routed again |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
 | `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode, GDS |
 | `make signoff` | the project's own checks and `signoff run signoff/bfd.toml` |
