@@ -272,14 +272,19 @@ def cell_models(work):
                          if entry.startswith(f"asap7sc7p5t_{group}_RVT"))
              for group in CELL_MODEL_GROUPS}
     files["PHYSICAL"] = os.path.join(source, "empty.v")
-    models = list(files.values())
+    models = []
     folder = os.path.join(work, "models")
     os.makedirs(folder, exist_ok=True)
-    for flavour in ("L", "SL"):
+    for flavour in ("R", "L", "SL"):
         for group, path in files.items():
             target = os.path.join(folder, f"{group}_{flavour}.v")
             with open(path) as handle:
                 text = handle.read()
+            # Behind a clock tree the flops see their edges in different delta
+            # cycles, and a zero-delay Q lets a bit pass two flops in one shift
+            # (chain 5 of r09). A flop's output therefore changes 10 ps late.
+            if group == "SEQ":
+                text = re.sub(r"\bbuf \((QN?), ", r"buf #0.01 (\1, ", text)
             with open(target, "w") as handle:
                 handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(target)
