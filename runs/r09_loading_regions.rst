@@ -99,3 +99,60 @@ and the run was stopped by hand in iteration 8 after 11,688 s, to land
 the work within the session, so no routed database was written. The
 final stage, the GDS, the views and the sign-off run of this pass remain
 to be done, from ``build/r09/5_1_grt.odb`` with no bound on the router.
+
+5 Bounded detailed route and first full pass
+--------------------------------------------
+
+The detailed route was run again from the same global route with 8
+threads and a bound of four (``ROUTE_END_ITERATION=4 make route
+BUILD=build/r09 NUM_THREADS=8``), which repeated the counts above and
+stopped after iteration 4 with 1,344 violations, in 6,979 s. The later
+stages ran by hand with the scripts of 402fbc5, since the floorplan script
+had changed after this run was built: ``flow/eco.tcl`` with
+``ECO_REPAIR=0`` (the route passes through unrepaired, because a repair
+would start the router on its violations), ``flow/final.tcl`` and
+``flow/gds.tcl``. The stage times were 783 s, 738 s and 32 s.
+
+A first GDS lost 115,299 router patches, because the ECO stage extracted
+parasitics in its own session before saving, and the deck found 23,345
+V1.M2.EN.2 end-cap markers in its windows. With extraction in a session of
+its own the patches stay (115,299 RECT statements in the final DEF) and the
+rule is clean.
+
+``signoff run signoff/bfd.toml -D build=build/r09 --record`` then ran in
+full (about 25 minutes). Its verdict was SIGNOFF FAIL, since twelve pending
+rows written before the run had nothing failing under them. The open items:
+
+============ ==============================================================
+Check        Result
+============ ==============================================================
+slack        setup -13.2 ps at SS in func mode (4 endpoints, TNS -43.7 ps),
+             hold -9.8/-15.9/-20.7 ps at SS/TT/FF (4/39/141 endpoints, TNS
+             -17.0/-258.1/-934.5 ps), the same in shift mode
+electrical   1,011 pins over the 320 ps slew limit at SS, 1,015 at FF,
+             nearly all on one tie cell's net to 512 rotator inputs (2.4 ns)
+clocks       148 of 483 port registers up to 85 ps from the mean arrival at
+             SS (limit 44.45 ps), worst ``u_ingress/beat_data``; 14 clock
+             pins of ``u_popcount`` at 120.8 ps slew at TT (limit 60)
+routing      1,349 violations, all east of the upper bank's top corner
+lvs          49 shorts in the same area
+drc          168 markers in the deck's 61 sampled windows: 135 of M4 to
+             M6 and V4 to V6 spacing in the same area, and 33 of M6.W.2
+             (M6 wider than 640 nm) at the grid's M5 to M8 via stacks
+ir           5.97% on VDD, 5.91% on VSS (limit 3%), worst at the working
+             memories ``u_his0`` and ``u_dec1``
+============ ==============================================================
+
+Everything else passed: bench, coverage (99.87% of lines, 99.49% of
+branches), mutants (27 of 30, 17 of 20), gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, antenna, power, corners, parasitics,
+sdc, constrained, exceptions and goals. Power on the workload was 77.2 mW
+at TT, 59.2 mW of it in the memories' Liberty figures.
+
+The project's scripts on the final netlist: the scan shift simulation
+passed on all eight chains once the cell models gave flop outputs a 10 ps
+delay (chain 5 had lost a bit behind the clock tree in a zero-delay run);
+the four-state check passed on the RTL and the netlist; the cell share
+read 64 SLVT cells of 67,848 (0.09%) and 48.9% utilization. ``make views``
+wrote LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode and GDS in
+311, 93 and 81 s.
