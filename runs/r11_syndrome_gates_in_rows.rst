@@ -5,8 +5,9 @@
 r11 Next-State Gates of the Loading Syndrome in their Rows
 ==========================================================
 
-Run on 2026-12-25 from synthesis of r09 (``make grt BUILD=build/r11
-NUM_THREADS=8``, then the detailed route by hand with 10 threads). The
+Run on 2026-12-25 at commit d2a6fb5, from the synthesized netlist of r09
+(``make grt BUILD=build/r11 NUM_THREADS=8``, then the detailed route by
+hand with 10 threads). The
 floorplan groups change as below, and the global route keeps the layer
 adjustments of r10.
 
@@ -71,3 +72,36 @@ The first detailed route (8 threads) was ended by the kernel's
 out-of-memory killer in iteration 1 (22 GB resident), while an ECO trial and
 the sign-off run of r09 shared the machine's 48 GB, and was started again
 with 10 threads.
+
+The second route met the rules after four iterations, with no hot spot
+left: the 426 markers after iteration 1 were spread over the die, the
+densest 10 um square holding 24.
+
+========= ========== ==========
+Iteration Violations Wall time
+========= ========== ==========
+0         8,385      19 min
+1         426        18 min
+2         168        4 min
+3         0          2 min
+========= ========== ==========
+
+The stage took 3,000 s in all, 42 minutes of it in the router, with a peak
+of 22.2 GB. For comparison, r09 had 14,277, 2,764, 2,604, 1,544 and 1,344
+violations after iterations 0 to 4, and about half an hour an iteration
+from the fourth on.
+
+The routed database read, after extraction (both corners loaded):
+
+====== ====== ========= ======== ============== =============
+Mode   Corner Setup ps  Hold ps  Setup TNS ps   Hold TNS ps
+====== ====== ========= ======== ============== =============
+func   SS     -13.2     -4.3     -172.6         -17.1
+func   FF     +130.5    -25.5    0.0            -1,577.8
+shift  SS     +730.4    +20.0    0.0            0.0
+shift  FF     +811.1    +4.1     0.0            0.0
+====== ====== ========= ======== ============== =============
+
+The ECO stage gave each constant input its own tie cell (518 TIELO and 259
+TIEHI), repaired slew, setup (one cell resized, one threshold swap) and
+hold (318 buffers), and routed 2,137 nets again.

@@ -22,17 +22,24 @@ r05 2026-12-24 d7cc582 64        placement    -50.4     -360.8     --       --  
 r06 2026-12-24 1fdc820 64        placement    +0.2      0.0        --       --        --      56,950, 46%
 r07 2026-12-25 9304b3c 64        global route -129.9    -1,956.0   +4.9 FF  0         see r07 64,997, 49%
 r08 2026-12-25 ae1f4c8 64        global route -139.6    -174.7     -3.8 FF  0         --      68,524, 49%
-r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         982     67,848, 49%
+r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         --      67,848, 49%
+r09 2026-12-25 402fbc5 64        sign-off     -13.2     -43.7      -20.7 FF 0         1,349   67,848, 49%
+r10 2026-12-25 e8e82fa 64        global route +1.5      0.0        -2.7 FF  0         1,411   67,430, 49%
+r11 2026-12-25 d2a6fb5 64        global route +1.0      0.0        +6.6 FF  0         0       67,030, 49%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
-The DRC figure of r09 is the router's count after iteration 7 of a detailed
-route that was stopped in iteration 8, with no routed database.
+At sign-off, slack and hold are from signoff's extracted timing and DRC is
+the router's count as signoff reads it. The DRC figure of r10 is the
+router's count after iteration 2 of a route stopped in iteration 3, and
+r11's that of its finished route.
 
 The records, in this folder, are titled by run: r01 First Placement at 128
 Lanes, r02 Cell Counts at 128 and 64 Lanes, r03 First Placement at 64 Lanes,
 r04 Placement with the Pipelined Loading Syndrome, r05 Placement with the
 Gated Input Register, r06 Placement with Placed Timing Met, r07 First Pass
 through Clock Trees and Routing, r08 Loading Rotation over Three Cycles and
-r09 Loading Rows above and below the Banks. The testbench runs are in f01 Testbench,
-Bench Check and Mutants, and the project's scripts in f02 Scan Shift,
-Four-State and Cell Share Scripts.
+r09 Loading Rows above and below the Banks, r10 Global Route with More Room
+on M2 and M3 and r11 Next-State Gates of the Loading Syndrome in their Rows.
+The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
+Function Checks after the Loading Split and f04 Mutant Survivors, and the
+project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

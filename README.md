@@ -22,18 +22,20 @@ The documents are in `doc/`:
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench and the flow through global routing are in place, and run r09
-meets setup and hold in both modes at SS and FF on global-route
-parasitics. Its detailed route came down from 14,277 router violations to
-982 in eight iterations and was stopped in the ninth, with no routed
-database. The final database, the GDS, the hand-off views and a full
-`signoff run` have not been produced yet (see below for what is open).
+The design is **not signed off**. The first full pass, run r09, went from
+synthesis through detailed routing, the ECO stage, fill and the GDS to a
+complete `signoff run signoff/bfd.toml` in both modes, with the hand-off
+views. Its detailed route was bounded at four iterations and kept 1,344
+router violations, so that pass is dirty by design: its open items are in
+`signoff/pending` with their figures. Run r11 then routed the same netlist
+with no router violations after a floorplan fix (see below); its
+extracted timing, ECO, final stages and sign-off were still running when
+this status was written.
 
 The figures below come from the run records in `runs/`: r09 at commit
-59cd0cd for the flow through global routing, f03 for the function checks
-of the RTL of a838192 with the bench of 41b8120, and r06 and f02 for the
-earlier placement and the project's own scripts.
+402fbc5 for the sign-off pass (flow through global routing at 59cd0cd),
+r11 at d2a6fb5 for the clean detailed route, f03 and f04 for the function
+checks of the RTL of a838192 with the bench of 41b8120.
 
 ![Placed decoder macro, run r09](doc/images/bfd_place_r09.png)
 
@@ -45,53 +47,76 @@ working memories at its north-east and south-east corners and the handoff
 buffer `u_hb` at the east edge (reduced from the report picture with
 ImageMagick).
 
+The sign-off figures of r09, from its signoff run (timing on extracted
+parasitics, TT being signoff's typical corner):
+
+| Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
+|---|---|---|---|---|---|
+| func | SS | -13.2 ps | -43.7 ps (4 endpoints) | -9.8 ps | -17.0 ps (4) |
+| func | TT | +88.4 ps | 0 | -15.9 ps | -258.1 ps (39) |
+| func | FF | +129.7 ps | 0 | -20.7 ps | -934.5 ps (141) |
+| shift | SS | +678.4 ps | 0 | -9.8 ps | -17.0 ps (4) |
+| shift | TT | +745.8 ps | 0 | -15.9 ps | -258.1 ps (39) |
+| shift | FF | +780.4 ps | 0 | -20.7 ps | -934.5 ps (141) |
+
+The trial pass skipped the ECO repair, since a repair's detailed route
+would have started on the bounded route's violations. On r09's routed
+database the ECO stage's trial repair met setup with one threshold swap
+and hold with 266 buffers.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, global route | 889 ps (1.125 GHz) | setup +0.5 ps at SS, TNS 0, hold +6.1 ps at FF, func mode, built trees, global-route parasitics | r09 |
-| Core clock, shift mode | 10 ns | setup +688.7 ps at SS, hold +10.3 ps at FF | r09 |
-| Global-route overflow | none | 0 on M2 to M7, 19.6% of the resources used, 536 mm of wire | r09 |
-| Router violations | none | 982 after iteration 7, run stopped in iteration 8 (no routed database) | r09 |
-| Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | f03 |
-| Cells | about 48,000 placed | 67,848 standard cells at global route, taps and fill excluded (64,766 synthesized, macros included) | r09, f03 |
-| LANES | 64 or 128, the nearer count to 48,000 | 64 | r02 |
-| Utilization at the floorplan | 46% | 44.9% (floorplan check, scan flops included); 49% at global route | r09 |
-| Outline aspect | 1.25 | 1.246 (die 189.8 x 152.3 um) | r09 |
-| Decode band | at least 75 um, macro-free | 117.4 um at mid-height | r09 |
-| SLVT share | at most 28% of cells | 64 SLVT cells at global route (0.1%) | r09 |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 bench items | f03 |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.49% of branches | f03 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, six survivors listed | f03, f01 |
-| Idle power | at most 15% of the workload's | not measured: needs the final netlist | -- |
-| IR drop | at most 3% per rail | not measured: needs the final database | -- |
+| Core clock | 889 ps (1.125 GHz) | see the table above; +0.5 ps setup at SS and +6.1 ps hold at FF at global route | r09 |
+| Router violations | none | 1,349 (route bounded at iteration 4, all east of the upper bank's top corner); 0 in r11 after four iterations | r09, r11 |
+| DRC (kit deck) | clean | 168 markers in the deck's 61 sampled windows: 135 from the router violations, 33 of M6.W.2 at the grid's via stacks | r09 |
+| LVS (signoff's trace) | clean | 49 shorts, from the router violations; pins and ports otherwise on their nets | r09 |
+| IR drop | at most 3% per rail | 5.97% on VDD, 5.91% on VSS, worst at the working memories | r09 |
+| Power | reported | 77.2 mW on the workload at TT, 59.2 mW of it in the memories' Liberty figures | r09 |
+| Idle power | at most 15% of the workload's | not measured yet | -- |
+| Clock tree | port registers within 44.45 ps of the mean, clock slew at most 60 ps at TT | 148 of 483 port registers up to 85 ps off, 14 clock pins at 120.8 ps | r09 |
+| Electrical | Liberty and SDC limits | 1,011 pins over 320 ps of slew at SS, on one tie cell's 512-pin net | r09 |
+| Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | r09 signoff run |
+| Cells | about 48,000 placed | 67,848 standard cells, taps and fill excluded (64,766 synthesized, macros included) | r09 |
+| Area | die 28,904 um2 | die 189.8 x 152.3 um, core 187.7 x 150.1 um, 48.9% utilization | r09 |
+| SLVT share | at most 28% of cells | 64 cells (0.09%) | r09 |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 bench items | r09 signoff run |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.49% of branches | r09 signoff run |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, six survivors listed | r09 signoff run, f04 |
+| Gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass on the final netlist | r09 signoff run |
+
+Stage times of r09 (6 threads to global route, 8 for the detailed route,
+4 after it): synthesis 40 s, floorplan 164 s, global placement 359 s,
+placement 134 s, clock trees 530 s, global route 1,763 s, detailed route
+6,979 s (bounded), ECO 783 s, final 738 s, GDS 32 s, views 311 + 93 + 81 s.
+r11's detailed route took 3,000 s with 10 threads to zero violations.
 
 What is closed:
 
 - Specification, interface, review table, reference model and vectors.
-- RTL of every unit at full size, LANES 64. The loading rotation runs over
-  three cycles (r08), and the loading rows are placed above and below the
-  banks, as the plan's floorplan has them (r09).
-- Testbench with twelve runs, including an idle run for the idle ratio,
-  passing the bench, coverage and mutant checks.
-- Constraints of both modes, the flow through global routing with timing
-  met at SS and FF in both modes, the floorplan check and `signoff run
-  --early` (passing on the globally placed database of r09).
-- `[[crossing]]` and `[[allow]]` entries: crossings and structure pass on
-  the globally routed netlist of r07, used as a stand-in (f03).
-- `make views` (LEF, Liberty at SS and FF each in a session of its own from
-  an SDC without set_driving_cell, netlist, SPEF, SDC per mode, GDS), tried
-  on a stand-in database with estimated parasitics.
+- RTL of every unit at full size, LANES 64.
+- Testbench with twelve runs, passing the bench, coverage and mutant
+  checks; gatesim, equiv, rtl, structure and crossings on the final
+  netlist.
+- Constraints of both modes; the flow from synthesis to GDS with an ECO
+  stage; `make views` (LEF, Liberty at SS and FF each in a session of its
+  own from an SDC without set_driving_cell, netlist, SPEF, SDC per mode,
+  GDS); the floorplan check and `signoff run --early`.
+- The project's scan shift, four-state and cell share scripts pass on the
+  final netlist of r09.
+- Detailed routing without violations (r11).
 
 What is open:
 
-- Detailed routing of r09 to zero violations (982 left after eight
-  iterations, where most of each iteration's time went to one worker),
-  fill, the final database, the GDS and the views.
-- The full `signoff run signoff/bfd.toml` in both modes on a final
-  database: every item that it needs is listed in `signoff/pending`.
-- The project's scan shift, four-state, cell share and idle ratio scripts
-  on the final netlist (f02 ran the first three on a placed netlist).
+- Setup and hold after extraction: the ECO stage repairs them on a clean
+  route (r11).
+- The grid: M6.W.2 at the M5 to M8 via stacks (the stacks leave 1.6 um
+  tall M6 pads), and an IR drop of 6% where 3% is allowed.
+- The clock tree: the input register `u_ingress/beat_data` sits 85 ps
+  after the mean arrival of the port registers, and 14 leaf pins of
+  `u_popcount` see 121 ps of slew at TT.
+- The idle ratio, not yet run on a final netlist.
 - Six surviving mutants, each with the reason it changes no port value
-  (f01); no new test was written for them.
+  (f04); the bench rule allows no look inside `dut`, so no test was added.
 
 ## Build and test
 
