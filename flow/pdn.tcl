@@ -32,8 +32,11 @@ add_pdn_stripe -grid core -layer M9 -width $pdn_mesh_width \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The default via arrays of V6 and V8 break the cut spacing rules, so their pitch is set
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# The default via arrays of V6 and V8 break the cut spacing rules, so their
+# pitch is set. A full stack under a 1.6 um M8 strap leaves M6 pads 1.5 um
+# tall, over M6's 640 nm width limit (M6.W.2 in r09), so five rows of cuts
+# are the most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # -----------------------------------------------------------------------------
@@ -47,6 +50,6 @@ add_pdn_stripe -grid memories -layer M5 -width $pdn_macro_m5_width \
     -spacing [strap_spacing $pdn_macro_m5_width $pdn_macro_m5_pitch] -pitch $pdn_macro_m5_pitch \
     -offset [expr {$pdn_macro_m5_pitch / 4}]
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 5
 
 pdngen
