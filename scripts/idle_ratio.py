@@ -52,8 +52,10 @@ def cell_power(folder):
     if check.get("status") != "pass":
         raise RatioError(f"{path}: power check status is {check.get('status')}")
 
+    # The check gives each figure as a record with its value
     figures = dict(report.get("figures") or {})
-    figures.update(check.get("figures") or {})
+    for name, figure in (check.get("figures") or {}).items():
+        figures[name] = figure.get("value") if isinstance(figure, dict) else figure
     values = {}
     for name in FIGURES:
         value = figures.get(name)
