@@ -156,3 +156,17 @@ the four-state check passed on the RTL and the netlist; the cell share
 read 64 SLVT cells of 67,848 (0.09%) and 48.9% utilization. ``make views``
 wrote LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode and GDS in
 311, 93 and 81 s.
+
+The idle ratio script stopped at first with "figure power_mw is missing",
+since the power check reports each figure as a record with its value; with
+that read (26fd500) it gave, from the two power runs on this netlist:
+
+========= ========== =========== ===========
+Run       Total mW   Memories mW Cells mW
+========= ========== =========== ===========
+idle      30.198     27.902      2.295
+workload  77.223     59.207      18.016
+========= ========== =========== ===========
+
+The idle window (608.82 to 2,386.82 ns of the idle run) draws 12.7% of the
+workload's standard-cell power, against a limit of 15%.

@@ -72,7 +72,7 @@ and hold with 266 buffers.
 | LVS (signoff's trace) | clean | 49 shorts, from the router violations; pins and ports otherwise on their nets | r09 |
 | IR drop | at most 3% per rail | 5.97% on VDD, 5.91% on VSS, worst at the working memories | r09 |
 | Power | reported | 77.2 mW on the workload at TT, 59.2 mW of it in the memories' Liberty figures | r09 |
-| Idle power | at most 15% of the workload's | not measured yet | -- |
+| Idle power | at most 15% of the workload's | 12.7% of the standard-cell power (2.295 mW idle, 18.016 mW on the workload; memories excluded) | r09 |
 | Clock tree | port registers within 44.45 ps of the mean, clock slew at most 60 ps at TT | 148 of 483 port registers up to 85 ps off, 14 clock pins at 120.8 ps | r09 |
 | Electrical | Liberty and SDC limits | 1,011 pins over 320 ps of slew at SS, on one tie cell's 512-pin net | r09 |
 | Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | r09 signoff run |
@@ -101,8 +101,8 @@ What is closed:
   stage; `make views` (LEF, Liberty at SS and FF each in a session of its
   own from an SDC without set_driving_cell, netlist, SPEF, SDC per mode,
   GDS); the floorplan check and `signoff run --early`.
-- The project's scan shift, four-state and cell share scripts pass on the
-  final netlist of r09.
+- The project's scan shift, four-state, cell share and idle ratio scripts
+  pass on the final netlist of r09.
 - Detailed routing without violations (r11).
 
 What is open:
@@ -114,7 +114,6 @@ What is open:
 - The clock tree: the input register `u_ingress/beat_data` sits 85 ps
   after the mean arrival of the port registers, and 14 leaf pins of
   `u_popcount` see 121 ps of slew at TT.
-- The idle ratio, not yet run on a final netlist.
 - Six surviving mutants, each with the reason it changes no port value
   (f04); the bench rule allows no look inside `dut`, so no test was added.
 
