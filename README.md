@@ -129,11 +129,11 @@ The test command is:
     make ci
 
 CI runs it through `.ci/run`, which installs pytest first. On a clean clone
-at 9b3fb00, with an empty HOME and an empty build folder, it passed in
-14 min 11 s on this machine's 15 cores. It runs the model tests, `signoff
-run signoff/bfd.toml --only lock,design,bench,mutants`, the flow through
-global placement, `signoff run --early` on the placed database and the
-floorplan check. The flow stages are make targets:
+at b75ba48, with an empty HOME and an empty build folder, it passed in
+13 min 26 s on this machine's 15 cores while a routing run shared them.
+It runs the model tests, `signoff run signoff/bfd.toml --only
+lock,design,bench,mutants`, the flow through global placement, `signoff
+run --early` on the placed database and the floorplan check. The flow stages are make targets:
 
 | Target | Result |
 |---|---|
