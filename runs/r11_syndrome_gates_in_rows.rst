@@ -102,6 +102,72 @@ shift  SS     +730.4    +20.0    0.0            0.0
 shift  FF     +811.1    +4.1     0.0            0.0
 ====== ====== ========= ======== ============== =============
 
-The ECO stage gave each constant input its own tie cell (518 TIELO and 259
-TIEHI), repaired slew, setup (one cell resized, one threshold swap) and
-hold (318 buffers), and routed 2,137 nets again.
+5 ECO
+-----
+
+The ECO stage (``flow/eco.tcl`` of 402fbc5 with extraction in its own
+session, run by hand with 8 threads) gave each constant input its own tie
+cell (518 TIELO and 259 TIEHI), buffered two nets over the slew limit,
+resized one cell and swapped one threshold for setup, inserted 318 hold
+buffers over both modes, and routed the 2,137 nets that changed again. The
+router counted 1,035, 279, 265, 2 and 0 violations after iterations 0 to
+4, in 37 minutes with a peak of 28.8 GB. The stage took 3,712 s and left
+68,121 standard cells.
+
+6 Final stages and sign-off
+---------------------------
+
+Fill, the final database, extraction and the GDS followed by hand with the
+scripts of 402fbc5 (final 525 s, GDS 29 s). The final stage's own timing
+read setup -7.1 ps at SS (TNS -34.6 ps) and hold +1.5 ps at FF.
+``signoff run signoff/bfd.toml -D build=build/r11 --record`` then ran in
+full in 19 minutes. Its verdict was SIGNOFF FAIL only because the rows of
+r09 for routing, LVS and electrical had nothing failing under them; with
+those rows removed the open items are:
+
+============ ==============================================================
+Check        Result
+============ ==============================================================
+slack        setup -5.3 ps at SS in func mode, 7 endpoints (TNS -13.7 ps),
+             all from the port ``fb_ready`` to the enable of the handoff
+             unit's clock gate; hold -0.1 ps at FF on one endpoint
+             (``hr_data[60]`` to ``u_ingress/beat_data[60]``)
+clocks       147 of 483 port registers up to 88 ps from the mean arrival at
+             SS (limit 44.45 ps); 19 clock pins up to 105.5 ps of slew at
+             TT (limit 60)
+drc          32 markers of M6.W.2 at the grid's via stacks (fixed in the
+             grid for the next run), nothing else in the 61 windows
+ir           5.98% on VDD, 5.90% on VSS (limit 3%)
+============ ==============================================================
+
+Routing, LVS (signoff's trace), electrical, gatesim, equiv, rtl,
+structure, crossings and every other check passed. The slack by mode and
+corner, from the same run:
+
+====== ====== ========= ========
+Mode   Corner Setup ps  Hold ps
+====== ====== ========= ========
+func   SS     -5.3      +8.5
+func   TT     +81.6     +2.7
+func   FF     +127.2    -0.1
+shift  SS     +682.0    +8.5
+shift  TT     +747.7    +2.7
+shift  FF     +783.2    -0.1
+====== ====== ========= ========
+
+Power on the workload was 76.9 mW at TT (59.2 mW of it in the memories'
+Liberty figures), with 401 mm of wire and 606,801 vias. The project's
+scripts passed on the final netlist: scan shift through all eight chains
+(636 s), four-state on the RTL and the netlist, and the cell share (52 SLVT
+cells of 68,121, 0.08%). The views stage wrote its views in 248, 79 and 69 s.
+
+The setup miss is the edge that r09's global route already showed: the
+port budget of ``fb_ready`` counts from the mean clock arrival, while the
+handoff unit's gate takes its clock about 170 ps earlier, from the root
+side of the branch gate.
+
+.. image:: ../doc/images/bfd_final_r11.png
+
+The picture shows the GDS of r11 on M3 to M7, with the banks at the west,
+the working memories at the band's corners and the handoff buffer at the
+east edge.

@@ -26,6 +26,7 @@ r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0   
 r09 2026-12-25 402fbc5 64        sign-off     -13.2     -43.7      -20.7 FF 0         1,349   67,848, 49%
 r10 2026-12-25 e8e82fa 64        global route +1.5      0.0        -2.7 FF  0         1,411   67,430, 49%
 r11 2026-12-25 d2a6fb5 64        global route +1.0      0.0        +6.6 FF  0         0       67,030, 49%
+r11 2026-12-25 402fbc5 64        sign-off     -5.3      -13.7      -0.1 FF  0         0       68,121, 49%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is

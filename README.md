@@ -22,73 +22,74 @@ The documents are in `doc/`:
 
 ## Status
 
-The design is **not signed off**. The first full pass, run r09, went from
-synthesis through detailed routing, the ECO stage, fill and the GDS to a
-complete `signoff run signoff/bfd.toml` in both modes, with the hand-off
-views. Its detailed route was bounded at four iterations and kept 1,344
-router violations, so that pass is dirty by design: its open items are in
-`signoff/pending` with their figures. Run r11 then routed the same netlist
-with no router violations after a floorplan fix (see below); its
-extracted timing, ECO, final stages and sign-off were still running when
-this status was written.
+The design is **not signed off**. Run r11 is the first pass that routes
+clean: from synthesis through clock trees, global and detailed routing
+(no router violations), the ECO stage, fill and the GDS to a complete
+`signoff run signoff/bfd.toml` in both modes, with the hand-off views. The
+run before it, r09, was the first full pass, taken through sign-off with a
+bounded, dirty detailed route. Four checks of r11 stay open, each in
+`signoff/pending` with its figure: setup at SS misses by 5.3 ps on one
+port path and hold at FF by 0.1 ps, the clock tree leaves some port
+registers too far from the mean arrival, the grid's via stacks break
+M6.W.2, and the IR drop is twice the limit.
 
-The figures below come from the run records in `runs/`: r09 at commit
-402fbc5 for the sign-off pass (flow through global routing at 59cd0cd),
-r11 at d2a6fb5 for the clean detailed route, f03 and f04 for the function
-checks of the RTL of a838192 with the bench of 41b8120.
+The figures below come from the run records in `runs/`: r11 (flow through
+the detailed route at d2a6fb5, ECO, final stage and GDS with the scripts of
+402fbc5, sign-off run recorded in `runs/signoff.csv`), r09 for the idle
+ratio (402fbc5 and 26fd500), and f03 and f04 for the function checks of the
+RTL of a838192 with the bench of 41b8120. Commits after 402fbc5 that change
+the flow (one tie cell per constant input at the floorplan, five cut rows
+in the grid's via stacks) have not been through a full run yet.
 
-![Placed decoder macro, run r09](doc/images/bfd_place_r09.png)
+![Final layout of the decoder macro, run r11](doc/images/bfd_final_r11.png)
 
-The picture shows run r09 after detailed placement: the channel banks
-`u_ch0` and `u_ch1` at the west with the input register and write fan-out
-in the channel between them, the initial-syndrome rows 0 and 1 above the
-banks and rows 2 and 3 below them, the decode band in the middle, the
-working memories at its north-east and south-east corners and the handoff
-buffer `u_hb` at the east edge (reduced from the report picture with
-ImageMagick).
+The picture shows the GDS of run r11 on M3 to M7: the channel banks
+`u_ch0` and `u_ch1` at the west with the initial-syndrome rows above and
+below them, the decode band in the middle, the working memories at its
+north-east and south-east corners and the handoff buffer `u_hb` at the
+east edge (drawn from the GDS by `flow/gds_image.py`).
 
-The sign-off figures of r09, from its signoff run (timing on extracted
-parasitics, TT being signoff's typical corner):
+Timing of r11 from its sign-off run, on extracted parasitics (TT being
+signoff's typical corner):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | SS | -13.2 ps | -43.7 ps (4 endpoints) | -9.8 ps | -17.0 ps (4) |
-| func | TT | +88.4 ps | 0 | -15.9 ps | -258.1 ps (39) |
-| func | FF | +129.7 ps | 0 | -20.7 ps | -934.5 ps (141) |
-| shift | SS | +678.4 ps | 0 | -9.8 ps | -17.0 ps (4) |
-| shift | TT | +745.8 ps | 0 | -15.9 ps | -258.1 ps (39) |
-| shift | FF | +780.4 ps | 0 | -20.7 ps | -934.5 ps (141) |
+| func | SS | -5.3 ps | -13.7 ps (7 endpoints) | +8.5 ps | 0 |
+| func | TT | +81.6 ps | 0 | +2.7 ps | 0 |
+| func | FF | +127.2 ps | 0 | -0.1 ps | -0.1 ps (1 endpoint) |
+| shift | SS | +682.0 ps | 0 | +8.5 ps | 0 |
+| shift | TT | +747.7 ps | 0 | +2.7 ps | 0 |
+| shift | FF | +783.2 ps | 0 | -0.1 ps | -0.1 ps (1 endpoint) |
 
-The trial pass skipped the ECO repair, since a repair's detailed route
-would have started on the bounded route's violations. On r09's routed
-database the ECO stage's trial repair met setup with one threshold swap
-and hold with 266 buffers.
+The setup misses all run from the port `fb_ready` to the enable of the
+handoff unit's clock gate, whose clock arrives about 170 ps before the
+mean arrival that the port budget counts from.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock | 889 ps (1.125 GHz) | see the table above; +0.5 ps setup at SS and +6.1 ps hold at FF at global route | r09 |
-| Router violations | none | 1,349 (route bounded at iteration 4, all east of the upper bank's top corner); 0 in r11 after four iterations | r09, r11 |
-| DRC (kit deck) | clean | 168 markers in the deck's 61 sampled windows: 135 from the router violations, 33 of M6.W.2 at the grid's via stacks | r09 |
-| LVS (signoff's trace) | clean | 49 shorts, from the router violations; pins and ports otherwise on their nets | r09 |
-| IR drop | at most 3% per rail | 5.97% on VDD, 5.91% on VSS, worst at the working memories | r09 |
-| Power | reported | 77.2 mW on the workload at TT, 59.2 mW of it in the memories' Liberty figures | r09 |
+| Core clock | 889 ps (1.125 GHz) | see the table above | r11 |
+| Router violations | none | 0 (detailed route 8,385 / 426 / 168 / 0 over four iterations, ECO route 1,035 / 279 / 265 / 2 / 0) | r11 |
+| DRC (kit deck) | clean | 32 markers of M6.W.2 at the grid's via stacks in the deck's 61 sampled windows, nothing else | r11 |
+| LVS (signoff's trace) | clean | passed | r11 |
+| Routing and electrical | clean | passed | r11 |
+| IR drop | at most 3% per rail | 5.98% on VDD, 5.90% on VSS, worst at the working memories | r11 |
+| Power | reported | 76.9 mW on the workload at TT, 59.2 mW of it in the memories' Liberty figures | r11 |
 | Idle power | at most 15% of the workload's | 12.7% of the standard-cell power (2.295 mW idle, 18.016 mW on the workload; memories excluded) | r09 |
-| Clock tree | port registers within 44.45 ps of the mean, clock slew at most 60 ps at TT | 148 of 483 port registers up to 85 ps off, 14 clock pins at 120.8 ps | r09 |
-| Electrical | Liberty and SDC limits | 1,011 pins over 320 ps of slew at SS, on one tie cell's 512-pin net | r09 |
-| Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | r09 signoff run |
-| Cells | about 48,000 placed | 67,848 standard cells, taps and fill excluded (64,766 synthesized, macros included) | r09 |
-| Area | die 28,904 um2 | die 189.8 x 152.3 um, core 187.7 x 150.1 um, 48.9% utilization | r09 |
-| SLVT share | at most 28% of cells | 64 cells (0.09%) | r09 |
-| Bench | every run passes | 12 of 12 runs, 16 of 16 bench items | r09 signoff run |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.49% of branches | r09 signoff run |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, six survivors listed | r09 signoff run, f04 |
-| Gate-level and equivalence | pass | gatesim, equiv, rtl, structure and crossings pass on the final netlist | r09 signoff run |
+| Clock tree | port registers within 44.45 ps of the mean, clock slew at most 60 ps at TT | 147 of 483 port registers up to 88 ps off, 19 clock pins up to 105.5 ps | r11 |
+| Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | r11 sign-off run |
+| Cells | about 48,000 placed | 68,121 standard cells, taps and fill excluded (64,766 synthesized, macros included) | r11 |
+| Area | reported | die 189.8 x 152.3 um (28,904 um2), core 187.7 x 150.1 um, 48.8% utilization | r11 |
+| SLVT share | at most 28% of cells | 52 cells (0.08%) | r11 |
+| Bench | every run passes | 12 of 12 runs, 16 of 16 bench items | r11 sign-off run |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.49% of branches | r11 sign-off run |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20, six survivors listed | r11 sign-off run, f04 |
+| Gate level | pass | gatesim, equiv, rtl, structure and crossings pass on the final netlist | r11 sign-off run |
 
-Stage times of r09 (6 threads to global route, 8 for the detailed route,
-4 after it): synthesis 40 s, floorplan 164 s, global placement 359 s,
-placement 134 s, clock trees 530 s, global route 1,763 s, detailed route
-6,979 s (bounded), ECO 783 s, final 738 s, GDS 32 s, views 311 + 93 + 81 s.
-r11's detailed route took 3,000 s with 10 threads to zero violations.
+Stage times of r11 (8 threads, 10 for the detailed route): synthesis
+40 s, floorplan 85 s, global placement 448 s, placement 132 s, clock trees
+505 s, global route 996 s, detailed route 3,000 s, ECO 3,712 s (37 minutes
+of it in the router), final 525 s, GDS 29 s, views 248 + 79 + 69 s; the
+sign-off run took 19 minutes.
 
 What is closed:
 
@@ -101,19 +102,18 @@ What is closed:
   stage; `make views` (LEF, Liberty at SS and FF each in a session of its
   own from an SDC without set_driving_cell, netlist, SPEF, SDC per mode,
   GDS); the floorplan check and `signoff run --early`.
-- The project's scan shift, four-state, cell share and idle ratio scripts
-  pass on the final netlist of r09.
-- Detailed routing without violations (r11).
+- Detailed routing, routing, LVS and electrical checks clean (r11).
+- The project's scan shift, four-state and cell share scripts pass on the
+  final netlist of r11, and the idle ratio on that of r09.
 
 What is open:
 
-- Setup and hold after extraction: the ECO stage repairs them on a clean
-  route (r11).
-- The grid: M6.W.2 at the M5 to M8 via stacks (the stacks leave 1.6 um
-  tall M6 pads), and an IR drop of 6% where 3% is allowed.
-- The clock tree: the input register `u_ingress/beat_data` sits 85 ps
-  after the mean arrival of the port registers, and 14 leaf pins of
-  `u_popcount` see 121 ps of slew at TT.
+- Setup on the `fb_ready` path to the handoff unit's clock gate (-5.3 ps
+  at SS) and hold on one input register bit (-0.1 ps at FF).
+- The clock tree: port registers of the ingress unit up to 88 ps after
+  the mean arrival, and 19 leaf pins over 60 ps of slew at TT.
+- The grid: M6.W.2 (fixed in the grid script, not yet run through a full
+  pass) and an IR drop of 6% where 3% is allowed.
 - Six surviving mutants, each with the reason it changes no port value
   (f04); the bench rule allows no look inside `dut`, so no test was added.
 
