@@ -33,7 +33,7 @@ R1   An error-free codeword starts with a zero        high     In iteration 1 a 
      the working memory keeps the previous codeword's          loaded at every start from the loading syndrome  iteration 1, back to back, every host
      decisions, which then leave under the new status          (3.5).                                           beat checked
      word.
-R2   From a random start the handoff gate is shut and high     Every branch and leaf enable of a reset register Gate simulation from random starts,    passed, gatesim (three random starts and all ones) and four-state on the final netlist r09; bench resets f01
+R2   From a random start the handoff gate is shut and high     Every branch and leaf enable of a reset register Gate simulation from random starts,    passed, gatesim (three random starts and all ones) and four-state on the final netlists r09 and r11; bench resets f01
      ``host_valid`` is 1. The trunk sees no work               is forced on during its domain's reset, and the  the four-state run, bench core resets
      during reset, the gate stays shut, and a beat             minimum reset length counts the gate latch cycle in mid-traffic
      that was never sent appears after reset.                  (6, 7.5).
@@ -78,7 +78,7 @@ R12  The next decode could start before the last      high     A decode ends onl
      issued slots of the previous one passed stage D,          in stages I to D while Z or H holds (3.8). That  workload and back-to-back runs with
      so a slot that read S = 0 could flip a corrected          takes 225 of 230 cycles at 128 lanes and 441 of  every beat checked
      bit back into the new codeword.                           446 at 64.
-R13  The core reset reached synchronous resets and    high     The synchronizer output passes two plain flops   Crossings check (reset scheme), timing crossings passed on the final netlist r09; timing open (r09 misses hold at FF, ECO in r11); bench resets passed, f01
+R13  The core reset reached synchronous resets and    high     The synchronizer output passes two plain flops   Crossings check (reset scheme), timing passed, crossings on the final netlists r09 and r11; reset paths met in r11, whose only misses are on fb_ready and hr_data[60]; bench resets f01
      gate enables straight from its asynchronous               before any synchronous reset, port gating or     of those paths as ordinary register
      clear, so flops of one register could disagree            gate enable, and the minimum reset length        paths, bench resets at the minimum
      about a reset near a clock edge, and a gate               includes them (7.1, 7.5).                        length
