@@ -140,7 +140,10 @@ drc          32 markers of M6.W.2 at the grid's via stacks (fixed in the
 ir           5.98% on VDD, 5.90% on VSS (limit 3%)
 ============ ==============================================================
 
-Routing, LVS (signoff's trace), electrical, gatesim, equiv, rtl,
+With the pending rows of 0f523ce, the seven checks above were run again
+(``--only slack,clocks,drc,ir,routing,lvs,electrical``, 21 minutes):
+routing, LVS and electrical passed and the other four were open, none
+failing. Routing, LVS (signoff's trace), electrical, gatesim, equiv, rtl,
 structure, crossings and every other check passed. The slack by mode and
 corner, from the same run:
 
@@ -158,8 +161,10 @@ shift  FF     +783.2    -0.1
 Power on the workload was 76.9 mW at TT (59.2 mW of it in the memories'
 Liberty figures), with 401 mm of wire and 606,801 vias. The project's
 scripts passed on the final netlist: scan shift through all eight chains
-(636 s), four-state on the RTL and the netlist, and the cell share (52 SLVT
-cells of 68,121, 0.08%). The views stage wrote its views in 248, 79 and 69 s.
+(636 s), four-state on the RTL and the netlist, the cell share (52 SLVT
+cells of 68,121, 0.08%) and the idle ratio: 2.294 mW of standard-cell power
+in the idle window against 17.718 mW on the workload, 12.9% against a limit
+of 15%. The views stage wrote its views in 248, 79 and 69 s.
 
 The setup miss is the edge that r09's global route already showed: the
 port budget of ``fb_ready`` counts from the mean clock arrival, while the

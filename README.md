@@ -35,8 +35,8 @@ M6.W.2, and the IR drop is twice the limit.
 
 The figures below come from the run records in `runs/`: r11 (flow through
 the detailed route at d2a6fb5, ECO, final stage and GDS with the scripts of
-402fbc5, sign-off run recorded in `runs/signoff.csv`), r09 for the idle
-ratio (402fbc5 and 26fd500), and f03 and f04 for the function checks of the
+402fbc5, sign-off run recorded in `runs/signoff.csv`, idle ratio with the
+script of 26fd500), r09 for the first full pass, and f03 and f04 for the function checks of the
 RTL of a838192 with the bench of 41b8120. Commits after 402fbc5 that change
 the flow (one tie cell per constant input at the floorplan, five cut rows
 in the grid's via stacks) have not been through a full run yet.
@@ -74,7 +74,7 @@ mean arrival that the port budget counts from.
 | Routing and electrical | clean | passed | r11 |
 | IR drop | at most 3% per rail | 5.98% on VDD, 5.90% on VSS, worst at the working memories | r11 |
 | Power | reported | 76.9 mW on the workload at TT, 59.2 mW of it in the memories' Liberty figures | r11 |
-| Idle power | at most 15% of the workload's | 12.7% of the standard-cell power (2.295 mW idle, 18.016 mW on the workload; memories excluded) | r09 |
+| Idle power | at most 15% of the workload's | 12.9% of the standard-cell power (2.294 mW idle, 17.718 mW on the workload; memories excluded; r09 read 12.7%) | r11 |
 | Clock tree | port registers within 44.45 ps of the mean, clock slew at most 60 ps at TT | 147 of 483 port registers up to 88 ps off, 19 clock pins up to 105.5 ps | r11 |
 | Throughput, `codeword_cycles` | at most 216 x 128 / LANES + 14 = 446 | 379.31 cycles at 64 lanes | r11 sign-off run |
 | Cells | about 48,000 placed | 68,121 standard cells, taps and fill excluded (64,766 synthesized, macros included) | r11 |
@@ -103,8 +103,8 @@ What is closed:
   own from an SDC without set_driving_cell, netlist, SPEF, SDC per mode,
   GDS); the floorplan check and `signoff run --early`.
 - Detailed routing, routing, LVS and electrical checks clean (r11).
-- The project's scan shift, four-state and cell share scripts pass on the
-  final netlist of r11, and the idle ratio on that of r09.
+- The project's scan shift, four-state, cell share and idle ratio scripts
+  pass on the final netlist of r11.
 
 What is open:
 
