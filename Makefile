@@ -67,7 +67,7 @@ define run_stage
 	@touch $@
 endef
 
-.PHONY: all synth floorplan gpl place place-report check-floorplan ci ci-function ci-layout signoff own-checks cts grt route eco final gds views integration clean FORCE
+.PHONY: all synth floorplan gpl place place-report check-floorplan ci ci-function ci-layout signoff own-checks $(OWN_CHECKS) cts grt route eco final gds views integration clean FORCE
 
 all: place
 
@@ -179,18 +179,40 @@ integration: views
 # -----------------------------------------------------------------------------
 
 # The project's own checks on the final netlist and database, then the
-# sign-off command, whose configuration names the files under build/bfd
-signoff: own-checks
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD)
+# sign-off command, whose configuration names the files under build/bfd.
+# Both run side by side to the end whatever the other finds (r12's
+# sign-off run did not start after the idle ratio failed), the own checks'
+# output going to their log, and the target fails if either did.
+OWN_CHECKS := check-ready-paths check-unit-cells check-scan-shift check-four-state check-cell-share check-idle-ratio
 
-own-checks: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/logs
+	@$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD); status=$$?; \
+	if wait $$own; then echo "own checks: PASS ($(BUILD)/logs/own_checks.log)"; \
+	else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+check-ready-paths: $(BUILD)/6_final.gds
 	python3 scripts/ready_paths.py $(BUILD)/1_synth.v --work $(BUILD)/ready_paths
+
+check-unit-cells: $(BUILD)/6_final.gds
 	DESIGN_FILE=$(BUILD)/1_synth.v $(OPENROAD) scripts/unit_cells.tcl | tee $(BUILD)/reports/unit_cells_synth.txt
 	DESIGN_FILE=$(BUILD)/6_final.odb $(OPENROAD) scripts/unit_cells.tcl | tee $(BUILD)/reports/unit_cells_final.txt
+
+check-scan-shift: $(BUILD)/6_final.gds
 	python3 scripts/scan_shift.py $(BUILD)/6_final.v --work $(BUILD)/scan_shift
+
+check-four-state: $(BUILD)/6_final.gds
 	scripts/four_state.sh rtl $(BUILD)/four_state/rtl
 	scripts/four_state.sh $(BUILD)/6_final.v $(BUILD)/four_state/final
+
+check-cell-share: $(BUILD)/6_final.gds
 	DESIGN_FILE=$(BUILD)/6_final.odb $(OPENROAD) scripts/cell_share.tcl
+
+check-idle-ratio: $(BUILD)/6_final.gds
 	python3 scripts/idle_ratio.py --work $(BUILD)/idle_ratio -D build=$(BUILD)
 
 check-floorplan: $(PLACED_DB) $(BUILD)/2_floorplan.odb

@@ -55,6 +55,30 @@ proc read_corner_views {} {
     }
 }
 
+# Extraction of a routed database. The technology LEF gives the cut layers
+# no resistance, so the vias' resistances come from the kit's RC file (in
+# kilo-ohms there). Without them the flow's SPEF read slews below the
+# sign-off extraction's: r12's final stage saw no slew miss where sign-off
+# read 339.7 ps on a 56-pin net (limit 320 ps).
+proc extract_routed {spef} {
+    set tech [ord::get_db_tech]
+    set handle [open $::platform_dir/setRC.tcl]
+    set cuts 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+            set layer [$tech findLayer $via]
+            if {$layer eq "NULL"} { error "via layer $via of setRC.tcl not in the technology" }
+            $layer setResistance [expr {$kohm * 1000.0}]
+            incr cuts
+        }
+    }
+    close $handle
+    if {$cuts == 0} { error "no via resistance found in $::platform_dir/setRC.tcl" }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+
 # Repair uses no cell that synthesis was not allowed to use
 proc exclude_cells {} {
     foreach pattern $::dont_use_cells {
@@ -83,6 +107,12 @@ proc read_mode {mode} {
     if {[llength $warnings]} {
         error "$sdc: [llength $warnings] warnings\n[join $warnings \n]"
     }
+    # Repair splits nets of more loads than this. In r12 a placement buffer
+    # drove 56 rotator select pins, whose slew sign-off read at 339.7 ps
+    # (limit 320) while the flow's own timing read 109 ps on the same
+    # parasitics; the fan-out bound acts on the cause, not on a figure the
+    # flow cannot see.
+    set_max_fanout $::max_fanout [current_design]
     puts "read $sdc"
 }
 

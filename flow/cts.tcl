@@ -164,6 +164,22 @@ foreach {iterm net} $memory_clocks {
         [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# The pin's long wire slowed its leaf's edges to 138 ps and the pin's own
+# to 216 ps at SS (trial of r12's flow; limit 60 ps at TT). Each memory
+# clock pin gets a buffer of its own beside it, on the same leaf, here
+# rather than in the routed database: r12 added them in its ECO, which
+# lightened their leaves after the tree had been balanced, and the end of
+# scan chain 1 on such a leaf came 62 ps ahead of the mean arrival.
+set memory_buffers 0
+foreach {iterm net} $memory_clocks {
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location $location -buffer_name memory_clock_[incr memory_buffers]
+}
+puts "memory clock pins given a buffer: $memory_buffers"
+
 # A memory pin on a leaf far from its buffer slowed that leaf's edges to
 # 135 ps (r11, limit 60 ps at TT), so long clock wires are buffered again.
 legalize
@@ -256,6 +272,96 @@ foreach branch [concat root $branch_gate_names] {
     puts [format "%-22s %2d balance buffers, mean arrival %.1f ps" $branch $count [dict get $means $branch]]
 }
 legalize
+
+# -----------------------------------------------------------------------------
+# Scan chain ends
+# -----------------------------------------------------------------------------
+
+# The last flop of a chain drives its scan_out port, so its clock arrival
+# counts in the port registers' spread around the mean (limit 5% of the
+# period). The stitch picks it among the chain's reset flops by place
+# alone, and in r12 the end of chain 1 came 62 ps early. Now that arrivals
+# are known, a chain whose end lies more than scan_end_offset from the mean
+# at either corner ends instead on the marked reset flop of the chain
+# nearest the mean; the flop leaves its place and its neighbours close up.
+proc scan_property {inst name} {
+    foreach kind {Int Bool} {
+        set found [odb::db${kind}Property_find $inst $name]
+        if {$found ne "NULL"} { return [odb::db${kind}Property_getValue $found] }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $output connect $net
+    }
+    return [$output getNet]
+}
+
+estimate_parasitics -placement
+set chain_flops {}
+foreach inst [$block getInsts] {
+    set chain [scan_property $inst scan_chain]
+    if {$chain ne ""} { dict lappend chain_flops $chain [list [scan_property $inst scan_position] $inst] }
+}
+if {[dict size $chain_flops] == 0} { error "no scan chain marks in the placed database" }
+set moves 0
+set end_report {}
+foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name arrivals means
+    set offset_of {}
+    dict for {pin corners} $arrivals {
+        set off 0.0
+        dict for {corner time} $corners { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+        dict set offset_of [[sta::sta_to_db_pin $pin] getInst] [expr {$off * 1e12}]
+    }
+    dict for {chain entries} $chain_flops {
+        set flops [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
+        set end [lindex $flops end]
+        if {![dict exists $offset_of $end]} continue
+        set best $end
+        foreach inst $flops {
+            if {[scan_property $inst scan_end_ok] ne "1" || ![dict exists $offset_of $inst]} continue
+            if {[dict get $offset_of $inst] < [dict get $offset_of $best]} { set best $inst }
+        }
+        set line [format "scan chain %s ends on %s, %.1f ps from the mean arrival" $chain [$end getName] [dict get $offset_of $end]]
+        puts $line
+        lappend end_report $line
+        if {[dict get $offset_of $end] <= $scan_end_offset || $best eq $end} continue
+        # Close the gap where the new end was, then hang it after the old end
+        set index [lsearch -exact $flops $best]
+        set next [lindex $flops [expr {$index + 1}]]
+        set before [[$best findITerm SI] getNet]
+        # The port has its own buffer since placement; the chain's tail is
+        # that buffer's input, or the port's net if it has none
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set hook $port
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set hook [[$iterm getInst] findITerm A]
+            }
+        }
+        set tail [$hook getNet]
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $before
+        [$best findITerm SI] disconnect
+        [$best findITerm SI] connect $tail
+        $hook disconnect
+        $hook connect [output_net $best]
+        odb::dbIntProperty_setValue [odb::dbIntProperty_find $best scan_position] [expr {[llength $flops] + 1}]
+        incr moves
+        set line [format "scan chain %s now ends on %s, %.1f ps from the mean arrival" $chain [$best getName] [dict get $offset_of $best]]
+        puts $line
+        lappend end_report $line
+    }
+}
+puts "scan chain ends moved: $moves"
+set handle [open $report_dir/cts_scan_ends.txt w]
+puts $handle [join [concat $end_report [list "scan chain ends moved: $moves"]] \n]
+close $handle
 
 # -----------------------------------------------------------------------------
 # Timing repair

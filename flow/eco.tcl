@@ -10,11 +10,16 @@ source flow/common.tcl
 
 # Extraction runs in a session of its own. In r09 it ran here, and the
 # database saved after it had lost 115,000 of the router's patches, which
-# left 23,000 vias without their M2 end caps in the GDS.
-set ::env(EXTRACT_DB)   $build_dir/5_2_route.odb
-set ::env(EXTRACT_SPEF) $build_dir/5_3_eco_routed.spef
-exec >@stdout 2>@stderr openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl
+# left 23,000 vias without their M2 end caps in the GDS. A later round
+# writes its routed database for that session and goes on with its own.
+proc extract {db spef} {
+    set ::env(EXTRACT_DB)   $db
+    set ::env(EXTRACT_SPEF) $spef
+    exec >@stdout 2>@stderr openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl
+    set ::spef $spef
+}
 
+extract $build_dir/5_2_route.odb $build_dir/5_3_eco_routed.spef
 read_db $build_dir/5_2_route.odb
 read_corner_views
 exclude_cells
@@ -23,7 +28,7 @@ set_parasitic_estimates
 
 proc read_parasitics {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::build_dir/5_3_eco_routed.spef
+        read_spef -corner $corner $::spef
     }
 }
 
@@ -41,9 +46,37 @@ proc worst_slack {delay} {
     return [expr {$worst * 1e12}]
 }
 
-set setup_before [worst_slack max]
-set hold_before  [worst_slack min]
-puts [format "routed database: setup %.1f ps, hold %.1f ps over both modes" $setup_before $hold_before]
+# Drivers of the nets whose pins are over their slew limit at either
+# corner in the functional mode, as sign-off reads them on extracted
+# parasitics (the shift mode changes no net's load). The pins come from
+# the violator report; a line that names no pin of the database stops the
+# stage rather than go unrepaired.
+proc slew_drivers {} {
+    read_mode func
+    read_parasitics
+    set block [ord::get_db_block]
+    set drivers {}
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set path [string map {\\ {}} [lindex $line 0]]
+        set slash [string last / $path]
+        set inst [$block findInst [string range $path 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL"} {
+            set port [$block findBTerm $path]
+            if {$port eq "NULL"} { error "slew violator not found in the database: $line" }
+            set net [$port getNet]
+        } else {
+            set iterm [$inst findITerm [string range $path [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} { error "slew violator not found in the database: $line" }
+            set net [$iterm getNet]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$net getName] }
+        }
+    }
+    return $drivers
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -69,15 +102,41 @@ proc net_pins {} {
     return $pins
 }
 
-# Each step changes only what misses, and a database that meets every
-# check passes through with its routes. ECO_REPAIR=0 passes a trial route
-# through as it is, since the repair's detailed route would start on that
-# route's violations.
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
-if {!$repair} {
-    puts "repair skipped (ECO_REPAIR=0)"
+# Each driver of a net over the slew limit takes the next larger buffer
+# size, or gets a buffer of the largest beside it if it is not a buffer.
+# The loop below extracts again and repeats while a net misses.
+proc repair_slew {drivers} {
+    set block [ord::get_db_block]
+    set sizes $::eco_slew_buffers
+    set added 0
+    dict for {name net_name} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            puts "slew: $name $master -> [lindex $sizes [expr {$index + 1}]] on $net_name"
+            continue
+        }
+        set net [$block findNet $net_name]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell [lindex $sizes end] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_slew_[incr ::slew_buffers]
+        puts "slew: $name ($master) gets eco_slew_$::slew_buffers on $net_name"
+    }
 }
-if {$repair} {
+set ::slew_buffers 0
+
+# One round: memory clock buffers, slew, setup and hold, then a route of
+# the nets that changed. Each step changes only what misses.
+proc repair_round {drivers setup_before} {
     set placed {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -86,48 +145,42 @@ if {$repair} {
 
     global_route -start_incremental
 
-    # Up to r11 one tie cell drove a whole rotator's constant inputs, 512
-    # pins across the decode band with a 2.4 ns slew. Each load now gets
-    # its own tie cell, as the floorplan gives it in later runs.
-    foreach tie [list $tie_low $tie_high] {
-        lassign $tie cell port
-        set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-        repair_tie_fanout $library/$cell/$port
-    }
-
-    # The tree stage hangs each memory clock pin on the nearest leaf, and
-    # the pin's long wire then slowed that leaf's edges to 138 ps and the
-    # pin's own to 216 ps at SS (trial of r12's flow; limit 60 ps at TT).
-    # Each such pin gets a buffer of its own beside it, on the same leaf.
+    # The tree stage gives each memory clock pin a buffer of its own; a pin
+    # that still shares a net with other loads gets one here (r12's ECO
+    # gave all eleven, before the tree stage did).
+    # The floorplan gives each constant load its own tie cell, so ties are
+    # left as they are (r12's ECO replaced all 269 with new ones).
     set memory_buffers 0
     foreach inst [block_instances] {
         foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] ni $memory_clock_pins} continue
+            if {[[$iterm getMTerm] getName] ni $::memory_clock_pins} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getITermCount] < 3} continue
             set box [$iterm getBBox]
             set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-            insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-                -location $location -buffer_name memory_clock_[incr memory_buffers]
+            insert_buffer -buffer_cell $::cts_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -location $location -buffer_name memory_clock_[incr memory_buffers]_[incr ::eco_round_buffers]
         }
     }
     puts "memory clock pins given a buffer: $memory_buffers"
 
+    # repair_design works on estimated parasitics, which miss what the
+    # extraction shows (r12), so slew is repaired from the extracted misses
+    repair_slew $drivers
+
     read_mode func
     read_parasitics
-    repair_design
-
     # Sign-off reads one corner at a time and found hold 2 ps short of what
     # this session saw with both corners loaded (r11, hr_data[60] at FF), so
     # the routed repair keeps a few picoseconds more than that.
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0 -verbose
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0 -verbose
     read_mode shift
     read_parasitics
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0 -verbose
     legalize
 
     # A net keeps its wires unless its pins changed or one of its cells is
@@ -156,12 +209,47 @@ if {$repair} {
     }
     puts "nets routed again: [dict size $touched]"
 
-    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $::report_dir/eco_congestion.rpt
     if {[dict size $touched] == 0} {
         puts "nothing changed: the routes stand"
     } else {
         route_touched
     }
+    return [dict size $touched]
+}
+set ::eco_round_buffers 0
+
+# Rounds go on while the extracted database misses setup, hold (by the
+# margin's first picosecond) or slew, up to eco_rounds. ECO_REPAIR=0
+# passes a trial route through as it is, since the repair's detailed route
+# would start on that route's violations.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$repair} {
+    puts "repair skipped (ECO_REPAIR=0)"
+}
+set round 0
+while {$repair} {
+    set setup [worst_slack max]
+    set hold  [worst_slack min]
+    set drivers [slew_drivers]
+    puts [format "eco round %d: extracted setup %.1f ps, hold %.1f ps over both modes, %d nets over the slew limit" \
+        $round $setup $hold [dict size $drivers]]
+    if {$setup >= 0 && $hold >= 1.0 && [dict size $drivers] == 0} {
+        puts "eco round $round: no miss left"
+        break
+    }
+    if {$round == $eco_rounds} {
+        puts "eco round $round: misses remain after $eco_rounds rounds"
+        break
+    }
+    incr round
+    if {[repair_round $drivers $setup] == 0} {
+        puts "eco round $round: nothing changed, misses remain"
+        break
+    }
+    write_db $build_dir/5_3_eco_round$round.odb
+    extract $build_dir/5_3_eco_round$round.odb $build_dir/5_3_eco_round$round.spef
+    file delete $build_dir/5_3_eco_round$round.odb
 }
 
 # -----------------------------------------------------------------------------

@@ -7,6 +7,4 @@ read_db $::env(EXTRACT_DB)
 
 # The session ends after the SPEF is written, because extraction leaves the
 # router's patches out of the database that it has read
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(EXTRACT_SPEF)
+extract_routed $::env(EXTRACT_SPEF)

@@ -45,9 +45,7 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 # -----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so one SPEF serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+extract_routed $build_dir/6_final.spef
 
 proc read_parasitics {} {
     foreach corner $::corners {

@@ -225,7 +225,16 @@ set report [open $report_dir/scan_chains.txt w]
 puts $report [format "%-6s %-6s %7s %10s  %-40s %s" chain clock flops "detour/um" first last]
 foreach {chain clock flops} $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Each flop keeps its chain and place in it, and the reset flops that
+    # may end the chain are marked, for the tree stage's choice of the end
+    set position 0
+    set endings_here [dict get $endings $chain]
     foreach inst $flops {
+        odb::dbIntProperty_create $inst scan_chain $chain
+        odb::dbIntProperty_create $inst scan_position [incr position]
+        if {[lsearch -exact $endings_here $inst] >= 0 || $inst eq [lindex $flops end]} {
+            odb::dbBoolProperty_create $inst scan_end_ok 1
+        }
         set input [$inst findITerm SI]
         if {[$input getNet] ne "NULL"} { $input disconnect }
         $input connect $previous

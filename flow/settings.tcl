@@ -138,9 +138,20 @@ set branch_gate_cell    ICGx4_ASAP7_75t_L
 set clock_wire_length   40
 set balance_buffers     10
 set balance_tolerance   10
+# A scan chain's last flop further than this from the mean clock arrival (ps)
+# gives its place to the chain's reset flop nearest the mean
+set scan_end_offset     10
+# Largest fan-out that repair leaves on a signal net
+set max_fanout          32
 set setup_margin        0
 set hold_margin         10
 set eco_hold_margin     6
+# Rounds of repair, each on parasitics extracted after the previous one's
+# route (r12 ended on -0.25 ps of hold after a single round)
+set eco_rounds          3
+# Drivers of nets over the slew limit are upsized through these, smallest
+# first; a driver that is none of them gets a buffer of the last size
+set eco_slew_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set grt_repair_rounds   3
 
 # -----------------------------------------------------------------------------

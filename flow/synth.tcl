@@ -60,7 +60,16 @@ synth -top $design_top -flatten -noabc
 # -----------------------------------------------------------------------------
 
 # Synchronous resets become data logic first, so that a reset register's
-# enable and its gate include the reset.
+# enable and its gate include the reset. A reset that overrides the enable
+# is first turned into one that the enable admits (the enable becomes
+# enable | reset); unmapping the reset then keeps the enable, where a direct
+# legalisation would have rebuilt the enable as a feedback mux on an
+# ungated flop. Legalisation gives each bit its own OR gate, so equal gates
+# are merged and their aliases cleaned before the enables are grouped.
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_DFF_PN0_} 01 -cell {$_SDFFCE_PP?P_} 01
+dffunmap -srst-only
+opt_merge
+opt_clean
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_DFF_PN0_} 01
 clockgate -pos $synth_gate_cell $synth_gate_pins -tie_lo $synth_gate_tie -min_net_size $synth_gate_min_bits
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01
