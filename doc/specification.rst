@@ -462,9 +462,14 @@ an enable taken from a port would leave that path less time than its
 budget allows.
 
 The sequencer, trend estimator, counters, ingress control and the crossings
-stay on the ungated trunk. Synthesis adds leaf gates on register enables.
-The fabric clock drives only the AHB slave and its registers, with leaf
-gates. Every clock gate takes ``scan_en`` on its test enable.
+stay on the ungated trunk. Synthesis adds leaf gates on register enables,
+and a register whose synchronous reset overrides its enable is gated on the
+enable or the reset, so that only registers without an enable (the
+synchronizers, the reset stages and registers that load every cycle) clock
+in idle. The fabric clock drives only the AHB slave and its registers, with
+leaf gates. Every clock gate takes ``scan_en`` on its test enable. Each
+memory clock pin hangs on the nearest leaf of its branch through a buffer of
+its own beside the pin.
 
 7 Resets and Crossings
 ======================
@@ -575,7 +580,10 @@ Every flop is on a scan chain except the two asynchronous-clear flops of the
 core reset synchronizer, which have no scan equivalent on this kit. Chains
 never mix clocks. Every chain ends on a flop with a synchronous reset and
 never on a synchronizer's first stage, so each ``scan_out`` is known after
-reset in functional mode. There are eight chains: ``scan_in[6:0]`` and
+reset in functional mode. The last flop of a chain drives a port, so its
+clock arrival counts among the port registers': once the tree is built, a
+chain whose last flop lies more than 10 ps from the mean arrival at either
+corner ends instead on its reset flop nearest the mean. There are eight chains: ``scan_in[6:0]`` and
 ``scan_out[6:0]`` on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]``
 on ``ahb_clk``. The scan ports stand in the RTL with ``scan_out`` tied low,
 and the flow replaces and stitches the flops. Shift mode is ``scan_en`` and

@@ -310,8 +310,15 @@ foreach inst [$block getInsts] {
 if {[dict size $chain_flops] == 0} { error "no scan chain marks in the placed database" }
 set moves 0
 set end_report {}
-foreach clock [all_clocks] {
-    lassign [::clock_arrival::measure $clock] name arrivals means
+# Latencies come straight from the sign-off SDC helper's register list;
+# its measure step would set the clocks propagated by itself, and the next
+# mode read then crashed the timer (SIGSEGV in worst_slack_scene).
+dict for {name arrivals} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set means {}
+    dict for {pin corners} $arrivals {
+        dict for {corner time} $corners { dict lappend means $corner $time }
+    }
+    set means [dict map {corner values} $means { mean $values }]
     set offset_of {}
     dict for {pin corners} $arrivals {
         set off 0.0
@@ -364,37 +371,14 @@ puts $handle [join [concat $end_report [list "scan chain ends moved: $moves"]] \
 close $handle
 
 # -----------------------------------------------------------------------------
-# Timing repair
+# Timing repair, in a session of its own
 # -----------------------------------------------------------------------------
 
-# Port budgets count from the registers' mean clock arrival, so the SDC is
-# read again now that the tree is balanced.
-check_modes
-estimate_parasitics -placement
-
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-
-# Shift mode sets scan_en and scan_mode to 1, which times paths that the
-# functional mode leaves out
-read_mode shift
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-read_mode func
-
-legalize
-optimize_mirroring
-check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Checks and reports
-# -----------------------------------------------------------------------------
-
-global_connect
-check_macros
-check_supplies 1
-estimate_parasitics -placement
-report_clock_skew > $report_dir/cts_skew.txt
-report_clock_branches cts
-report_stage_timing cts
-report_stage_area cts
-save_stage 4_cts
+# On r13's netlist the timer crashed in this session (SIGSEGV in
+# worst_slack_scene, at FF in the shift mode) at the first timing report
+# after the tree was built, with or without the memory clock buffers and the
+# scan chain moves, while a fresh session on the database saved here timed
+# both modes at both corners. Repair and the reports therefore run in a
+# session of their own on that database.
+write_db $build_dir/4_0_tree.odb
+exec >@stdout 2>@stderr openroad -no_init -exit -threads $::env(NUM_THREADS) flow/cts_repair.tcl

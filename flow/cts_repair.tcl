@@ -1,0 +1,49 @@
+# =============================================================================
+# cts_repair.tcl  Timing repair and reports after the clock trees
+# =============================================================================
+
+# Second session of the tree stage, on the database that flow/cts.tcl saved
+# once the trees were built and balanced
+source flow/common.tcl
+read_db $build_dir/4_0_tree.odb
+read_corner_views
+exclude_cells
+set ::clock_tree_built 1
+read_mode func
+set_parasitic_estimates
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, so the SDC is
+# read again now that the tree is balanced.
+check_modes
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Shift mode sets scan_en and scan_mode to 1, which times paths that the
+# functional mode leaves out
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+read_mode func
+
+legalize
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Checks and reports
+# -----------------------------------------------------------------------------
+
+global_connect
+check_macros
+check_supplies 1
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_branches cts
+report_stage_timing cts
+report_stage_area cts
+save_stage 4_cts
