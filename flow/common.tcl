@@ -77,6 +77,30 @@ proc extract_routed {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $spef
+
+    # Flat names hold '/', which the writer escapes in some names and not
+    # in others, and with '/' as the divider the timer then found no net
+    # for the rest: r12's final stage and views read 2,002 warnings of
+    # names not found, and r13's ECO more than the 1,000 printed. The
+    # header names '|' as the divider instead, so that '/' is part of a
+    # name; read_routed_spef reads it so.
+    set handle [open $spef r]
+    set text [read $handle]
+    close $handle
+    if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+        error "$spef has no '*DIVIDER /' line"
+    }
+    set handle [open $spef w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+# Reads a SPEF of extract_routed, whose divider is '|', for one corner
+proc read_routed_spef {corner spef} {
+    sta::set_path_divider |
+    set failed [catch {read_spef -corner $corner $spef} message]
+    sta::set_path_divider /
+    if {$failed} { error $message }
 }
 
 # Repair uses no cell that synthesis was not allowed to use

@@ -28,7 +28,7 @@ set_parasitic_estimates
 
 proc read_parasitics {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::spef
+        read_routed_spef $corner $::spef
     }
 }
 
@@ -61,7 +61,12 @@ proc slew_drivers {} {
         if {![string match *VIOLATED* $line]} continue
         set path [string map {\\ {}} [lindex $line 0]]
         set slash [string last / $path]
-        set inst [$block findInst [string range $path 0 [expr {$slash - 1}]]]
+        set name [string range $path 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            # Flop names keep their bit index escaped in the database
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
         if {$slash < 0 || $inst eq "NULL"} {
             set port [$block findBTerm $path]
             if {$port eq "NULL"} { error "slew violator not found in the database: $line" }
@@ -102,8 +107,8 @@ proc net_pins {} {
     return $pins
 }
 
-# Each driver of a net over the slew limit takes the next larger buffer
-# size, or gets a buffer of the largest beside it if it is not a buffer.
+# Each driver of a net over the slew limit takes the buffer two sizes
+# larger, or gets a buffer of the largest beside it if it is not a buffer.
 # The loop below extracts again and repeats while a net misses.
 proc repair_slew {drivers} {
     set block [ord::get_db_block]
@@ -114,8 +119,9 @@ proc repair_slew {drivers} {
         set master [[$inst getMaster] getName]
         set index [lsearch -exact $sizes $master]
         if {$index >= 0 && $index < [llength $sizes] - 1} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-            puts "slew: $name $master -> [lindex $sizes [expr {$index + 1}]] on $net_name"
+            set size [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            puts "slew: $name $master -> $size on $net_name"
             continue
         }
         set net [$block findNet $net_name]

@@ -49,7 +49,7 @@ extract_routed $build_dir/6_final.spef
 
 proc read_parasitics {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::build_dir/6_final.spef
+        read_routed_spef $corner $::build_dir/6_final.spef
     }
 }
 

@@ -147,9 +147,10 @@ set setup_margin        0
 set hold_margin         10
 set eco_hold_margin     6
 # Rounds of repair, each on parasitics extracted after the previous one's
-# route (r12 ended on -0.25 ps of hold after a single round)
-set eco_rounds          3
-# Drivers of nets over the slew limit are upsized through these, smallest
+# route (r12 ended on -0.25 ps of hold after a single round); each round's
+# route costs about three quarters of an hour (t14)
+set eco_rounds          2
+# Drivers of nets over the slew limit are upsized along these, smallest
 # first; a driver that is none of them gets a buffer of the last size
 set eco_slew_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set grt_repair_rounds   3

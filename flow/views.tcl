@@ -41,7 +41,7 @@ proc read_parasitics {} {
         return
     }
     foreach corner $::corners {
-        read_spef -corner $corner $::spef
+        read_routed_spef $corner $::spef
     }
 }
 
