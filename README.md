@@ -20,6 +20,29 @@ loading rotator has 340 ps of slew (limit 320 ps). Every other sign-off
 check passes, IR drop and DRC among them. Of the project's own checks, the
 idle ratio fails (16.85% against 15%), and `make signoff` stopped there.
 
+A second closing run, r13, carries the fixes for these misses and was
+still running when this README was last written; its figures replace r12's
+only once its sign-off run is complete. What changed since r12:
+
+- Synthesis gated 926 flops that r12 clocked every cycle: a register whose
+  synchronous reset overrides its enable had lost its clock gate. 141 flops
+  stay on the ungated clocks (the synchronizers, the reset stages and
+  registers that load every cycle), with 42 clock gates instead of 16.
+- The flow's own SPEF used '/' as its divider, while the flat names hold
+  '/', and the timer found no parasitics for 12,486 drivers and only some
+  for 3,474 more on r13's routed database; with '|' as the divider, 775 and
+  278. r12's ECO and final stages repaired and reported on that partial
+  view.
+- The ECO stage repairs in up to two rounds, each on parasitics extracted
+  after the previous round's route, and repairs slew from the extracted
+  misses. Repair bounds fan-out at 32.
+- The tree stage buffers the memory clock pins (r12 did it in the ECO) and
+  moves a scan chain's end to its reset flop nearest the mean clock arrival
+  when the end lies more than 10 ps from it. Its repair runs in a second
+  session after a timer crash in the first (`runs/t14_trials_before_r13.rst`).
+- `make signoff` runs the own checks beside the sign-off run, both to the
+  end.
+
 ![Layout of run r12](doc/images/bfd_final_r12.png)
 
 The picture shows the GDS of r12 on M3 to M7 (177.0 x 142.0 um), drawn by
@@ -150,12 +173,12 @@ the machine, and in 11 min 45 s at 7758251. The flow stages are make targets:
 | `make gpl` | `build/bfd/3_1_gpl.odb`, global placement with stitched scan chains |
 | `make place` | `build/bfd/3_2_place.odb`, electrical repair and detailed placement |
 | `make place-report` | timing, congestion and the layout picture in `build/bfd/reports/` |
-| `make cts`, `make grt`, `make route` | clock trees with repair at SS and FF, global route with repair, detailed route |
-| `make eco` | `build/bfd/5_3_eco.odb`: tie cells, slew, setup and hold repaired on extracted parasitics, touched nets routed again |
+| `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends by clock arrival), then repair at SS and FF in a second session; global route with repair; detailed route |
+| `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route of the nets it touched |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
 | `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode, GDS |
 | `make integration` | the views read back in a four-instance top at SS and FF (`build/bfd/integration/`) |
-| `make signoff` | the project's own checks and `signoff run signoff/bfd.toml` |
+| `make signoff` | the project's own checks (log in `build/bfd/logs/own_checks.log`) beside `signoff run signoff/bfd.toml`, both to the end; fails if either fails |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
 `build/` may be a link to a folder outside the checkout. A stage runs again
