@@ -105,3 +105,22 @@ A fresh session on the databases saved after the tree (G) and after the
 chain-end step timed both modes at both corners without a crash. The tree
 stage therefore saves ``4_0_tree.odb`` and runs repair and its reports in a
 second session, flow/cts_repair.tcl (H tried it on G's database).
+
+Parasitics that the flow's timer did not find
+---------------------------------------------
+
+r13's first ECO stopped on its own check: a slew violator, the SE pin of
+``u_syndrome/syndrome_q[119]``, was not found in the database, whose flop
+names keep the bit index escaped (fixed in the lookup). Reading r13's
+routed database with its extracted SPEF in a scratch session,
+``report_parasitic_annotation`` found 12,486 drivers without parasitics
+and 3,474 with only part of them. The SPEF names '/' as its divider, the
+flat names hold '/', and the writer escapes it in some names and not in
+others, so the timer took the rest for hierarchical paths. The same
+session with the header's divider changed to '|' and the timer's path
+divider set to '|' while reading found 775 and 278, and read func-mode
+setup at SS -18.7 ps where the partial view read -9.0 ps. r12's ECO and
+final stages, and r12's views, read the SPEF the old way; r12's sign-off
+extracted its own parasitics and is not affected. The 775 drivers still
+unannotated were not looked into further; the warnings name clock nets of
+the tree and nets of the loading rows among them.
