@@ -29,6 +29,7 @@ r11 2026-12-25 d2a6fb5 64        global route +1.0      0.0        +6.6 FF  0   
 r11 2026-12-25 402fbc5 64        sign-off     -5.3      -13.7      -0.1 FF  0         0       68,121, 49%
 r12 2026-12-25 88538b5 64        global route +4.3      0.0        +9.2 FF  0         0       59,117, 51%
 r12 2026-12-25 90c7aab 64        sign-off     +35.1     0.0        -0.25 FF 0         0       60,407, 51%
+r13 2026-12-25 6bbd010 64        global route +2.7      0.0        +9.1 FF  0         0       57,320, 51%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
@@ -46,7 +47,8 @@ on M2 and M3, r11 Next-State Gates of the Loading Syndrome in their Rows
 and r12 Closing Run with Flat Synthesis, the New Grid and a Balanced Tree.
 The trials that set up r12 are in t12 Trials of the Clock Tree, Grid and
 Route before r12, and t13 Second ECO Round on r12's Final Database tries the
-next step on r12's misses.
+next step on r12's misses. r13 Second Closing Run: Gated Reset Registers,
+ECO Rounds, Full Parasitics follows the trials in t14 Trials before r13.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

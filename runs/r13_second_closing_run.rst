@@ -1,0 +1,82 @@
+.. ===========================================================================
+.. r13_second_closing_run.rst  Second closing run
+.. ===========================================================================
+
+r13 Second Closing Run: Gated Reset Registers, ECO Rounds, Full Parasitics
+===========================================================================
+
+Run on 2026-12-25 and 26 as ``make signoff NUM_THREADS=10`` in a clean
+clone (``/var/cache/tagus-bfd/r13/checkout``) with an empty build folder,
+an empty HOME and a bare environment. The trials behind its changes are in
+t14 Trials before r13. The make was started four times, each time on a
+later commit, and each time ran again only the stages whose inputs had
+changed:
+
+============ ======= ==========================================================
+Start        Commit  Ended
+============ ======= ==========================================================
+19:22        1bc2745 tree stage: timer crash (SIGSEGV in worst_slack_scene) at
+                     its last timing report
+20:29        eb20168 ECO: a slew violator's name not found in the database
+                     (escaped bit index); stopped by the stage's own check
+22:15        30c3220 stopped by hand after a few seconds: a comment edit to
+                     flow/cts.tcl after the tree stage had run made make run
+                     it again, and the killed run had deleted ``4_cts.odb``
+22:16        6bbd010 (flow/cts.tcl as the tree stage ran it) the tree stage
+                     again, then global route, detailed route and on
+============ ======= ==========================================================
+
+The tree stage of the fourth start gave the same figures as the second's
+(timing, 2,756 hold buffers, 57,168 cells), but its database was not the
+same byte for byte, so make ran global and detailed route again, and they
+too gave the same figures. Synthesis, floorplan and placement ran once,
+from 1bc2745. No stage was run by hand.
+
+1 What changed since r12
+------------------------
+
+- Synthesis gates registers whose synchronous reset overrides their enable:
+  926 flops on the ungated clocks in r12's netlist, 141 in r13's; 42 clock
+  gates (r12: 16); 50,110 synthesized cells (r12: 51,874).
+- The tree stage buffers the memory clock pins, moves a chain end lying
+  more than 10 ps from the mean arrival to the chain's reset flop nearest
+  the mean, and runs repair in a second session.
+- Repair bounds fan-out at 32.
+- The ECO stage repairs in up to two rounds on re-extracted parasitics,
+  repairs slew from the extracted misses, and leaves the tie cells alone.
+- The flow reads its SPEF with '|' as the divider (t14: 12,486 drivers
+  unannotated the old way, 775 now), and its extraction gives the vias the
+  kit's resistances.
+
+2 Stages
+--------
+
+============ ======== ==========================================================
+Stage        Time (s) Result
+============ ======== ==========================================================
+synthesis    77       50,110 cells
+floorplan    21       die 175.662 x 140.940 um, 5,713 um2 of cells
+gpl          623      (shared the machine with trials)
+place        132
+cts          668      11 memory clock buffers, 3 chain ends moved, 2,756 hold
+                      buffers; setup -18.5 ps SS, hold +5.4 ps FF; 57,168 cells
+grt          691      0 overflow, 436,524 um; setup +2.7 ps SS, hold +9.1 ps FF;
+                      57,320 cells
+route        3,355    9,982 / 637 / 277 / 2 / 0 violations (2,944 s on the
+                      first pass, same counts)
+============ ======== ==========================================================
+
+The tree stage balanced the branches to mean arrivals at SS of 501.8
+(root), 512.2 (ingress, 4 buffers), 503.5 (decode, 9) and 495.7 ps
+(handoff, 8). It moved the ends of chain 2 (18.8 to 0.1 ps from the mean),
+chain 6 (12.3 to 2.2 ps) and chain 7 (11.0 to 1.6 ps), by its estimates.
+
+ECO, on parasitics extracted from the routed database:
+
+- round 0: setup -18.7 ps (``fb_data[103]``), hold -13.8 ps over both
+  modes, one net over the slew limit (``fanout5409``, a scan_en fan-out
+  buffer, BUFx2 to BUFx4);
+- round 1: setup repaired by resizing 2 cells, 146 hold buffers, 3,002
+  nets routed again (2,655 / 547 / 520 / ... / 7 / 4 / 4 / 0 violations);
+  extracted again: setup +4.1 ps, hold +0.6 ps, no slew miss;
+- round 2 started, since hold stayed under the 1 ps mark.
