@@ -64,6 +64,7 @@ grt          691      0 overflow, 436,524 um; setup +2.7 ps SS, hold +9.1 ps FF;
                       57,320 cells
 route        3,355    9,982 / 637 / 277 / 2 / 0 violations (2,944 s on the
                       first pass, same counts)
+eco          7,274    two rounds, see below
 ============ ======== ==========================================================
 
 The tree stage balanced the branches to mean arrivals at SS of 501.8
@@ -79,4 +80,10 @@ ECO, on parasitics extracted from the routed database:
 - round 1: setup repaired by resizing 2 cells, 146 hold buffers, 3,002
   nets routed again (2,655 / 547 / 520 / ... / 7 / 4 / 4 / 0 violations);
   extracted again: setup +4.1 ps, hold +0.6 ps, no slew miss;
-- round 2 started, since hold stayed under the 1 ps mark.
+- round 2, since hold stayed under the 1 ps mark: 16 hold buffers (58
+  endpoints within the 6 ps margin), 327 nets routed again
+  (777 / 25 / ... / 7 / 4 / 4 / 0 violations); extracted again: setup
+  +4.4 ps, hold +2.7 ps over both modes, no slew miss, and the loop ended.
+
+The ECO stage took 7,274 s with 10 threads, most of it in the two rounds'
+detailed routes, each of which passed twice over the whole design.
