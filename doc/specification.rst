@@ -789,25 +789,28 @@ removed across unit boundaries, and maps each unit as one module so that
 its gates keep the unit's path. The table below gives the synthesized
 standard cells by unit for the same RTL (release candidate of r12), from
 ``scripts/unit_cells.tcl``. Cells that optimization creates anew take the
-unit of the cells that they connect to.
+unit of the cells that they connect to. Areas are in um2. The last two
+columns are r13's netlist, in which the registers whose synchronous reset
+overrides their enable are gated too (section 6), which removes their
+enable multiplexers.
 
-================= ================== ======================== =========== =================
-Unit              Hierarchical cells Hierarchical area (um2)  Flat cells  Flat area (um2)
-================= ================== ======================== =========== =================
-``u_syndrome``    24,586             2,773                    21,459      2,148
-``u_ingress``     20,358             2,424                    16,537      2,019
-``u_popcount``    5,614              619                      1,312       171
-``u_engines``     5,434              606                      3,084       397
-``u_counters``    2,722              351                      2,626       339
-``u_handoff``     2,473              324                      2,624       333
-``u_ahb_regs``    2,119              275                      2,314       284
-``u_sequencer``   754                95                       1,155       140
-``u_trend``       615                66                       593         66
-others            27                 3                        170         14
-Total             64,702             7,537                    51,874      5,910
-================= ================== ======================== =========== =================
+================= ============ =========== ========== ========== =========== ===========
+Unit              Hier. cells  Hier. area  Flat cells Flat area  Gated cells Gated area
+================= ============ =========== ========== ========== =========== ===========
+``u_syndrome``    24,586       2,773       21,459     2,148      21,444      2,147
+``u_ingress``     20,358       2,424       16,537     2,019      16,431      1,967
+``u_popcount``    5,614        619         1,312      171        1,312       171
+``u_engines``     5,434        606         3,084      397        2,920       383
+``u_counters``    2,722        351         2,626      339        2,121       292
+``u_handoff``     2,473        324         2,624      333        2,581       331
+``u_ahb_regs``    2,119        275         2,314      284        1,527       220
+``u_sequencer``   754          95          1,155      140        1,070       129
+``u_trend``       615          66          593        66         535         60
+others            27           3           170        14         162         13
+Total             64,702       7,537       51,874     5,910      50,103      5,713
+================= ============ =========== ========== ========== =========== ===========
 
-The design at LANES 64 thus synthesizes to about 52,000 standard cells,
+The design at LANES 64 thus synthesizes to about 50,000 standard cells,
 not the 48,000 of the first estimate. That estimate is replaced by this
 figure, and neither padding nor removal of function is used to meet it.
 
