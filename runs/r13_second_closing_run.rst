@@ -87,3 +87,60 @@ ECO, on parasitics extracted from the routed database:
 
 The ECO stage took 7,274 s with 10 threads, most of it in the two rounds'
 detailed routes, each of which passed twice over the whole design.
+
+3 Sign-off
+----------
+
+``make signoff`` ran the sign-off command beside the own checks. Its
+verdict was ``SIGNOFF FAIL``: 24 checks passed, 6 did not apply, and 4
+failed. Three of these (slack, clocks, electrical) failed only on the rows
+that r12 had left in ``signoff/pending``, each with "nothing fails under
+the pending row ... remove the row"; every other item of the three passed.
+The fourth, ``record``, compared the figures with r12's in
+``runs/signoff.csv``: cell area 6,813.7 against 7,105.8 um2, power 73.707
+against 75.8 mW, setup slack 5.9 against 35.1 ps, synthesized cells 50,103
+against 51,874. The rows were removed (5d39ce9), and ``signoff run
+--only slack,clocks,electrical`` on the same build folder then passed
+slack and electrical. The run with ``--record`` follows in section 5.
+
+The table below gives the worst slack of each kind from the sign-off run.
+
+===== ====== ========= ======== ============= ===========
+Mode  Corner Setup     Hold     Output setup  Output hold
+===== ====== ========= ======== ============= ===========
+func  SS     +5.9 ps   +21.2 ps +17.9 ps      +122.4 ps
+func  TT     +137.0 ps +10.9 ps +126.0 ps     +84.4 ps
+func  FF     +184.7 ps +6.3 ps  +186.1 ps     +60.2 ps
+shift SS     +673.2 ps +21.2 ps +5,366.9 ps   +122.4 ps
+shift TT     +742.6 ps +10.9 ps +5,542.1 ps   +84.4 ps
+shift FF     +780.9 ps +6.3 ps  +5,642.8 ps   +60.2 ps
+===== ====== ========= ======== ============= ===========
+
+The worst setup path at SS runs from the port ``hr_valid`` to
+``u_ingress/discarding``; the worst hold from ``u_counters/active_config[45]``
+to the scan input of ``staged_config[47]``.
+
+Other figures of the run:
+
+- Clocks: port registers within 24.0 ps of the mean arrival at SS (449.3
+  ps), 17.2 ps at TT and 13.1 ps at FF, none of 438 over the 44.45 ps
+  limit; fabric clock within 13.3 ps; clock slew at most 44.1 ps at TT.
+- Electrical: no pin over; worst slew 304 ps at SS on the test enable of
+  ``u_gate_handoff/u_icg``; worst capacitance 16.3 fF of 23.04.
+- IR: 2.34% on VDD (16.4 mV, at ``u_gate_ingress/u_icg``) and 2.76% on VSS
+  (19.4 mV, at a memory clock buffer of ``u_his0``).
+- DRC: pass, 258 rules run; routing and the LVS trace pass.
+- Power 73.7 mW on the workload at TT, 100% of pins annotated.
+- Bench 16 of 16, ``codeword_cycles`` 379.31, flip latency 4 cycles,
+  coverage 99.87% of lines and 99.50% of branches, mutants 27 of 30 and
+  17 of 20. Goals: die area 24,758 um2 (at most 29,000).
+- Cells 57,901 at sign-off, 6,813.7 um2, utilization 50.9%; 355,688 um of
+  wire.
+
+4 Own checks
+------------
+
+On r13's final netlist and database: no clock-gate enable is reached from
+``host_ready``, ``fb_ready`` or ``hr_valid``; scan shift passes on 8 chains
+(792, 792, 792, 793, 792, 792, 793 and 393 flops); four-state passes on the
+RTL and the netlist with 15 outputs; SLVT 50 of 57,901 cells (0.09%).
