@@ -30,6 +30,7 @@ r11 2026-12-25 402fbc5 64        sign-off     -5.3      -13.7      -0.1 FF  0   
 r12 2026-12-25 88538b5 64        global route +4.3      0.0        +9.2 FF  0         0       59,117, 51%
 r12 2026-12-25 90c7aab 64        sign-off     +35.1     0.0        -0.25 FF 0         0       60,407, 51%
 r13 2026-12-25 6bbd010 64        global route +2.7      0.0        +9.1 FF  0         0       57,320, 51%
+r13 2026-12-26 6bbd010 64        sign-off     +5.9      0.0        +6.3 FF  0         0       57,901, 51%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
