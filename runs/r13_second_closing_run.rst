@@ -144,3 +144,7 @@ On r13's final netlist and database: no clock-gate enable is reached from
 ``host_ready``, ``fb_ready`` or ``hr_valid``; scan shift passes on 8 chains
 (792, 792, 792, 793, 792, 792, 793 and 393 flops); four-state passes on the
 RTL and the netlist with 15 outputs; SLVT 50 of 57,901 cells (0.09%).
+The idle ratio passes at 0.1184 (limit 0.15): 1.719 mW of standard-cell
+power in the idle window against 14.513 mW on the workload (r12: 2.796
+against 16.597 mW, 0.1685). ``make signoff`` reported the own checks as
+passed and failed as a whole on its sign-off run's verdict.

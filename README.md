@@ -13,7 +13,7 @@ and history working memories (`fakeregfile_128x64`).
 
 The closing run r13 passes every check of the sign-off command that applies
 to the block, and every check of the project's own that had finished when
-this README was written (the idle ratio is given below with its state).
+this README was written, the idle ratio among them (11.84%).
 The run went through `make signoff` in a clean clone with an empty build
 folder and no stage run by hand; the make was started four times, each
 time on a later commit after a fix, and ran again only the stages whose
@@ -75,7 +75,7 @@ scripts run by `make signoff` on its final netlist.
 | LVS trace, routing | clean | pass | r13 |
 | IR drop | at most 3% per rail | 2.34% on VDD (at the ingress branch gate), 2.76% on VSS (19.4 mV, at a memory clock buffer of `u_his0`) | r13 |
 | Power | reported | 73.7 mW on the workload at TT | r13 |
-| Idle power | at most 15% of the workload's | IDLE_RATIO_PLACEHOLDER | r13 |
+| Idle power | at most 15% of the workload's | 11.84% of the standard-cell power (1.719 mW idle, 14.513 mW on the workload, at TT; r12: 16.85%) | r13 |
 | Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes | r13 |
 | Flip latency | at most 4 cycles | 4, measured at the ports | r13 |
 | Die area | at most 29,000 um2 | 175.662 x 140.940 um, 24,758 um2; core 173.502 x 138.780 um; utilization 50.9% | r13 |
