@@ -148,3 +148,13 @@ The idle ratio passes at 0.1184 (limit 0.15): 1.719 mW of standard-cell
 power in the idle window against 14.513 mW on the workload (r12: 2.796
 against 16.597 mW, 0.1685). ``make signoff`` reported the own checks as
 passed and failed as a whole on its sign-off run's verdict.
+
+5 Sign-off with the record renewed
+----------------------------------
+
+``signoff run signoff/bfd.toml --record`` from the repository at 5d39ce9's
+configuration (``signoff/pending`` empty) on r13's build folder:
+``SIGNOFF PASS bfd: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. It wrote 19 figures to ``runs/signoff.csv``. The
+``--release`` run, ``make views`` and ``make integration`` were not run on
+r13.

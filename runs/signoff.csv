@@ -4,17 +4,17 @@ bfd,bench_flip_latency_cycles,4
 bfd,bench_idle_end_ns,2386.82
 bfd,bench_idle_start_ns,608.82
 bfd,bench_lanes,64
-bfd,cell_area_um2,7105.83
+bfd,cell_area_um2,6813.72
 bfd,codeword_cycles_over_target,-66.69
-bfd,core_area_um2,24454.8
-bfd,die_area_um2,25139.2
+bfd,core_area_um2,24078.6
+bfd,die_area_um2,24757.8
 bfd,excepted_endpoints,1224
 bfd,exceptions,16
-bfd,hold_slack_ns,-0.000252
+bfd,hold_slack_ns,0.006312
 bfd,max_delays_ns,0.889
 bfd,period_ns,0.889
-bfd,power_mw,75.7999
-bfd,setup_slack_ns,0.035147
-bfd,synth_cells,51874
-bfd,timed_endpoints,25975
-bfd,wire_length_um,355615
+bfd,power_mw,73.707
+bfd,setup_slack_ns,0.005897
+bfd,synth_cells,50103
+bfd,timed_endpoints,26027
+bfd,wire_length_um,355688

@@ -11,18 +11,19 @@ clock `hclk` (`ahb_clk`) at 250 MHz. The macro holds seven memories: two
 channel banks and the handoff buffer (`fakeram_256x128`), and the decision
 and history working memories (`fakeregfile_128x64`).
 
-The closing run r13 passes every check of the sign-off command that applies
-to the block, and every check of the project's own that had finished when
-this README was written, the idle ratio among them (11.84%).
+The closing run r13 reads `SIGNOFF PASS` from `signoff run
+signoff/bfd.toml --record` on its build folder (28 checks passed, 6 not
+applicable, `signoff/pending` empty), and every check of the project's own
+passes on it, the idle ratio among them (11.84%). Release 1.0 is not made:
+the `--release` run, the views and their read-back were not run on r13.
 The run went through `make signoff` in a clean clone with an empty build
 folder and no stage run by hand; the make was started four times, each
 time on a later commit after a fix, and ran again only the stages whose
-inputs had changed (`runs/r13_second_closing_run.rst`). Its own sign-off
-run read `SIGNOFF FAIL` on two counts that are not design misses: the
-three rows that r12 had left in `signoff/pending` (the checks under them
-now pass, and the rows are removed), and the `record` check, whose figures
-were r12's in `runs/signoff.csv`. See Release 1.0 below for the verdict
-with the record renewed. r12 (90c7aab) is the earlier run of record.
+inputs had changed (`runs/r13_second_closing_run.rst`). That make's own
+sign-off run read `SIGNOFF FAIL` on two counts that were not design
+misses: the three rows that r12 had left in `signoff/pending` (the checks
+under them passed, and the rows are removed) and the `record` check
+against r12's figures. r12 (90c7aab) is the earlier run of record.
 
 ![Layout of run r13](doc/images/bfd_final_r13.png)
 
@@ -96,7 +97,8 @@ gives r12's.
 
 Release 1.0 is not made. r13 is the candidate: `signoff run
 signoff/bfd.toml --record` on its build folder, with `signoff/pending`
-empty, read RECORD_VERDICT_PLACEHOLDER and renewed `runs/signoff.csv`.
+empty, read `SIGNOFF PASS` (28 checks passed, 6 not applicable) and
+renewed `runs/signoff.csv`.
 `signoff run --release` was not run on r13 before the session ended, and
 the views and their read-back were not made from it. What stays open:
 
