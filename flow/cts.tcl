@@ -167,9 +167,8 @@ foreach {iterm net} $memory_clocks {
 # The pin's long wire slowed its leaf's edges to 138 ps and the pin's own
 # to 216 ps at SS (trial of r12's flow; limit 60 ps at TT). Each memory
 # clock pin gets a buffer of its own beside it, on the same leaf, here
-# rather than in the routed database: r12 added them in its ECO, which
-# lightened their leaves after the tree had been balanced, and the end of
-# scan chain 1 on such a leaf came 62 ps ahead of the mean arrival.
+# rather than in the routed database, where r12's ECO added them and so
+# lightened their leaves after the tree had been balanced.
 set memory_buffers 0
 foreach {iterm net} $memory_clocks {
     set box [$iterm getBBox]
