@@ -166,13 +166,15 @@ $(BUILD)/views/bfd_top.lef: $(STAMPS)/views.sha256
 $(BUILD)/views/bfd_top_%.lib: $(STAMPS)/views_%.sha256
 	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
 
-# Hand-off views read back in a four-instance chip top, one corner a session
+# Hand-off views read back in a four-instance chip top, one corner a
+# session, with the chip's registers balanced at the views' mean arrival
+# (the integration notes' figure) and at the Liberty midpoint
 integration: views
 	@mkdir -p $(BUILD)/integration
-	for corner in ss ff; do \
-	    VIEWS=$(BUILD)/views CORNER=$$corner OUT=$(BUILD)/integration \
-	        $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(BUILD)/integration/read_views_$$corner.log || exit 1; \
-	done
+	for corner in ss ff; do for balance in mean midpoint; do \
+	    VIEWS=$(BUILD)/views CORNER=$$corner BALANCE=$$balance OUT=$(BUILD)/integration \
+	        $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(BUILD)/integration/read_views_$${corner}_$$balance.log || exit 1; \
+	done; done
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -77,6 +77,24 @@ if {$view_corner ne ""} {
     write_timing_model -scene $view_corner -library_name ${design_top}_$view_corner -cell_name $design_top \
         $view_dir/${design_top}_$view_corner.lib
     puts "wrote $view_dir/${design_top}_$view_corner.lib"
+
+    # The point that the chip balances its own registers against: the mean
+    # clock arrival at the macro's registers, from which the port budgets
+    # count (specification, section 12.2). The Liberty view gives only the
+    # earliest and latest clock tree path, whose midpoint lies elsewhere.
+    set arrival_file $view_dir/${design_top}_$view_corner.arrival
+    set handle [open $arrival_file w]
+    puts $handle "# Mean clock arrival at the registers of each clock pin, in ps, at $view_corner"
+    puts $handle "# (written by flow/views.tcl from the final database and its SPEF)"
+    foreach {pin clock} {clk core_clk hclk ahb_clk} {
+        set mean [mean_clock_arrival $clock]
+        if {![string is double -strict $mean] || $mean <= 0} {
+            error "mean clock arrival of $clock at $view_corner is '$mean'"
+        }
+        puts $handle [format "%s %s %.1f" $pin $clock $mean]
+    }
+    close $handle
+    puts "wrote $arrival_file"
     exit
 }
 

@@ -30,10 +30,21 @@ if {![string is integer -strict $instance_count] || $instance_count < 1} {
 }
 set out_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : ""}]
 
+# Where the chip's registers sit against each clock pin: at the mean clock
+# arrival of the macro's registers that the views give (mean, the
+# integration notes' figure), or at the midpoint of the Liberty view's
+# earliest and latest clock tree path (midpoint, what a top that reads
+# only the Liberty view would take)
+set balance [expr {[info exists ::env(BALANCE)] ? $::env(BALANCE) : "mean"}]
+if {$balance ni {mean midpoint}} {
+    fail "BALANCE must be mean or midpoint, not '$balance'"
+}
+
 set macro_lef     $views_dir/$design_top.lef
 set macro_liberty $views_dir/${design_top}_$corner.lib
+set macro_arrival $views_dir/${design_top}_$corner.arrival
 set cell_liberty  [lsearch -inline [cell_libs $base_flavour [string toupper $corner]] *INVBUF*]
-foreach file [list $tech_lef [cell_lef $base_flavour] [cell_lef $repair_flavour] $macro_lef $macro_liberty $cell_liberty] {
+foreach file [list $tech_lef [cell_lef $base_flavour] [cell_lef $repair_flavour] $macro_lef $macro_liberty $macro_arrival $cell_liberty] {
     if {![file readable $file]} {
         fail "$file is missing"
     }
@@ -131,7 +142,25 @@ foreach pin {clk hclk} {
             set insertion($pin,$type,$edge) [clock_tree_path $liberty_text $pin $type $edge]
         }
     }
-    set insertion($pin,mid) [expr {($insertion($pin,min_clock_tree_path,cell_rise) + $insertion($pin,max_clock_tree_path,cell_rise)) / 2}]
+    set insertion($pin,midpoint) [expr {($insertion($pin,min_clock_tree_path,cell_rise) + $insertion($pin,max_clock_tree_path,cell_rise)) / 2}]
+}
+
+# Mean arrival per clock pin: lines 'PIN CLOCK PS' after '#' comments
+set handle [open $macro_arrival]
+set arrival_lines [split [string trim [read $handle]] \n]
+close $handle
+foreach line $arrival_lines {
+    if {[string match "#*" $line]} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+        fail "line '$line' of $macro_arrival is not 'PIN CLOCK PS'"
+    }
+    lassign $line pin clock value
+    set insertion($pin,mean) $value
+}
+foreach pin {clk hclk} {
+    if {![info exists insertion($pin,mean)]} {
+        fail "$macro_arrival gives no mean arrival for $pin"
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -246,7 +275,7 @@ for {set index 0} {$index < $instance_count} {incr index} {
 array set group_ports {}
 set groups {}
 foreach {group direction clock outside pattern} $budgets {
-    set shift $insertion([dict get $clock_ports $clock],mid)
+    set shift $insertion([dict get $clock_ports $clock],$balance)
     set names {}
     foreach {name bit_direction} $signal_bits {
         if {$bit_direction eq $direction && [regexp $pattern $name]} {
@@ -296,6 +325,7 @@ proc worst_path {ports direction delay} {
 set report {}
 lappend report "views   $views_dir"
 lappend report "corner  $corner ([file tail $macro_liberty]), $instance_count instances of $design_top"
+lappend report "balance the chip's registers at the [expr {$balance eq "mean" ? "mean clock arrival of the macro's registers" : "midpoint of the Liberty clock tree paths"}]"
 lappend report ""
 lappend report [format "outline %.3f x %.3f um" $width $height]
 foreach key [lsort [array names edge_pins]] {
@@ -309,12 +339,12 @@ foreach key [lsort [array names supply_straps]] {
     lappend report [format "  %-6s %-3s %4d straps, pitch %.2f um" $net $layer [llength $centres] $pitch]
 }
 lappend report ""
-lappend report "clock insertion (ps)      min rise  min fall  max rise  max fall  balance at"
+lappend report "clock insertion (ps)      min rise  min fall  max rise  max fall   midpoint  mean arrival"
 foreach pin {clk hclk} {
-    lappend report [format "  %-22s %9.1f %9.1f %9.1f %9.1f %11.1f" $pin \
+    lappend report [format "  %-22s %9.1f %9.1f %9.1f %9.1f %10.1f %13.1f" $pin \
         $insertion($pin,min_clock_tree_path,cell_rise) $insertion($pin,min_clock_tree_path,cell_fall) \
         $insertion($pin,max_clock_tree_path,cell_rise) $insertion($pin,max_clock_tree_path,cell_fall) \
-        $insertion($pin,mid)]
+        $insertion($pin,midpoint) $insertion($pin,mean)]
 }
 lappend report ""
 lappend report [format "%-32s %10s %10s  %s" "port group" "setup (ps)" "hold (ps)" "worst setup path / worst hold path"]
@@ -357,7 +387,7 @@ set text [join $report \n]
 puts $text
 if {$out_dir ne ""} {
     file mkdir $out_dir
-    set handle [open $out_dir/read_views_$corner.txt w]
+    set handle [open $out_dir/read_views_${corner}_$balance.txt w]
     puts $handle $text
     close $handle
 }
@@ -368,4 +398,4 @@ if {![info exists ::env(KEEP_WORK)]} {
 if {$missing} {
     fail "$missing port sets have no timed path"
 }
-puts "read_views: done, [llength $negative] port-group checks with negative slack at $corner"
+puts "read_views: done, [llength $negative] port-group checks with negative slack at $corner, balanced at the $balance"
