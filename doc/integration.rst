@@ -19,8 +19,10 @@ sink and an AHB-Lite master. Ports and registers are given in the interface
 description and behaviour in the specification.
 
 Figures below are prefixed with the run whose views they were read from.
-Timing figures come from reading the views back in a chip top that holds
-the four instances, at one corner per session.
+They come from r13, the run of Release 1.0: its final database, the views
+that ``make views`` wrote from it (with the view script of the release
+commit) and the read-back by ``make integration``, which loads the views
+in a chip top that holds the four instances, at one corner per session.
 
 2 Outline and Placement
 =======================
@@ -31,8 +33,8 @@ together, from the abstract view.
 ================================ ==========================================
 Item                             Value
 ================================ ==========================================
-Outline of one instance          r12: 177.01 x 142.02 um (25,139 um2)
-Four instances                   r12: 100,557 um2 without halos
+Outline of one instance          r13: 175.662 x 140.940 um (24,758 um2)
+Four instances                   r13: 99,031 um2 without halos
 Blocked layers                   M1 to M9 over the whole outline
 Placement halo                   2 um on every side
 ================================ ==========================================
@@ -55,22 +57,22 @@ Every signal pin is a 0.4 um deep rectangle at the die edge, on the layer
 given below. The table below gives the edges.
 
 ================== ===================== ===== ===== =============================
-Edge               Ports                 Pins  Layer Span and pitch (r12)
+Edge               Ports                 Pins  Layer Span and pitch (r13)
 ================== ===================== ===== ===== =============================
 West               ``hr_``, bit 0 of     131   M6    y 1.10 to 134.22 um,
                    ``hr_data`` at the                1.024 um
                    south
-East, north half   ``host_``             163   M6    y 73.04 to 135.25 um,
+East, north half   ``host_``             163   M6    y 72.53 to 134.74 um,
                                                      0.384 um
 East, south half   ``fb_``               163   M6    y 3.09 to 65.30 um,
                                                      0.384 um
-South              ``ahb_``, clocks,     108   M5    x 36.06 to 138.78 um,
+South              ``ahb_``, clocks,     108   M5    x 35.82 to 138.54 um,
                    resets, ``scan_``                 0.960 um
 ================== ===================== ===== ===== =============================
 
 The pins are 32 nm wide on M6 and 24 nm wide on M5, one track each. On the
 south edge ``rst_n``, ``clk``, ``hclk`` and ``ahb_hresetn`` sit together at
-x 118.6 to 121.5 um (r12), so the chip's clock tree reaches both clocks at
+x 118.38 to 121.26 um (r13), so the chip's clock tree reaches both clocks at
 one point. The west edge should face the channel data path and the east
 edge the host side. The fallback decoder can lie across the die, which its
 larger budget in section 5 allows.
@@ -88,34 +90,34 @@ Port      SDC clock    Functional          Scan shift
 ========= ============ =================== ====================================
 
 The two clocks are asynchronous to each other. The macro's port budgets
-count from the mean clock arrival at its own registers, so the chip's tree
-must reach the macro's clock pins earlier than the chip's own registers by
-the macro's insertion delay. The Liberty views carry that delay as the
-minimum and maximum clock tree path of each clock pin, and the chip
-balances against their midpoint on the rising edge.
+count from the mean clock arrival at its own registers (specification,
+section 12.2), so the chip's tree must reach the macro's clock pins earlier
+than the chip's own registers by about the macro's insertion delay. The
+Liberty views carry that delay only as the earliest and latest clock tree
+path of each clock pin. ``make views`` therefore also writes, for each
+corner, the mean clock arrival at the macro's registers
+(``bfd_top_ss.arrival`` and ``bfd_top_ff.arrival``).
 
 The table below gives the insertion delay of the rising edge, in ps.
 
-========= ====== ============== ============== ===============
-Pin       Corner Minimum (r12)  Maximum (r12)  Balance (r12)
-========= ====== ============== ============== ===============
-``clk``   SS     350.5          492.4          421.5
-``clk``   FF     212.0          297.1          254.6
-``hclk``  SS     115.8          132.6          124.2
-``hclk``  FF     69.9           83.9           76.9
-========= ====== ============== ============== ===============
+========= ====== ============= ============= ============== ================
+Pin       Corner Minimum (r13) Maximum (r13) Midpoint (r13) Mean arrival
+                                                            (r13)
+========= ====== ============= ============= ============== ================
+``clk``   SS     385.2         487.5         436.4          424.3
+``clk``   FF     234.3         293.4         263.9          258.1
+``hclk``  SS     139.9         170.0         155.0          156.9
+``hclk``  FF     84.4          104.2         94.3           94.3
+========= ====== ============= ============= ============== ================
 
-The mean arrival at the core clock's port registers is 444.8 ps at SS and
-266.7 ps at FF in the sign-off of r12. It lies 23 ps (SS) and 12 ps (FF)
-after the balance point, and the core outputs lose that much of their
-budget at the top (section 11). The ``hclk`` port registers arrive at
-140.7 ps at SS and lie within 6 ps of their mean.
+The chip should balance its registers against the midpoint of the Liberty
+clock tree paths (section 5 gives the slack at both points). The core
+clock's midpoint lies 12 ps (SS) and 6 ps (FF) after the mean arrival.
 
-Core port registers lie up to 62 ps from their mean at SS in r12, against
-the 44 ps that the specification allows. Two of the 440 are beyond the
-limit at SS and one at TT, the worst being the last flop of scan chain 1,
-which drives ``scan_out[1]``. At FF all lie within 37 ps. The macro's own
-timing covers the offset.
+The macro's own sign-off of r13 places every core port register within
+24.0 ps of their mean arrival at SS (17.2 ps at TT, 13.1 ps at FF), against
+the 44.45 ps that the specification allows, and the fabric port registers
+within 13.3 ps. The macro's own timing covers these offsets.
 
 5 Port Timing
 =============
@@ -141,31 +143,54 @@ Ports                               Outside in func (ps)  Outside in shift (ps)
 ``scan_mode`` are held at 0 in functional mode.
 
 The read-back applies these budgets to the four instances with 5% OCV on
-the macro's arcs. The table below gives the worst slack of each port group
-in functional mode.
+the macro's arcs, once with the chip's registers at the midpoint of the
+Liberty clock tree paths and once at the mean arrival (section 4). The
+tables below give the worst slack of each port group in functional mode,
+in ps.
+
+Balanced at the Liberty midpoint:
 
 =============================== ========== ========= ========== =========
 Port group                      Setup SS   Hold SS   Setup FF   Hold FF
-                                (r12, ps)  (r12, ps) (r12, ps)  (r12, ps)
+                                (r13)      (r13)     (r13)      (r13)
 =============================== ========== ========= ========== =========
-hard-read inputs                226.3      104.5     358.9      50.6
-``hr_ready``                    113.4      299.8     266.7      176.7
-host outputs and ``host_ready`` 25.3       107.6     192.2      53.5
-fallback outputs and            8.4        121.0     146.7      60.9
+hard-read inputs                70.0       116.5     253.6      58.6
+``hr_ready``                    85.4       327.1     246.8      190.3
+host outputs and ``host_ready`` 11.3       108.4     197.2      53.8
+fallback outputs and            4.4        128.6     175.9      74.1
 ``fb_ready``
-AHB                             1,329.8    49.1      1,639.7    19.4
-scan                            216.7      30.6      310.0      7.1
+AHB                             1,352.3    53.1      1,636.4    22.9
+scan                            148.9      76.9      269.0      32.5
 =============================== ========== ========= ========== =========
 
-Every group meets its budget at the top. The worst setup paths are the
-fallback and host data outputs at SS (``fb_data[73]`` and
-``host_data[86]``), and the worst hold path is ``scan_out[1]`` at FF,
-followed by the AHB write data into the macro. The input figures are
-optimistic (section 11). The macro's own sign-off of r12 meets setup and
-hold on every port, with at least 36.9 ps of setup (``fb_data[73]`` at SS)
-and 7.8 ps of hold (``ahb_hwdata[27]`` at FF). Its one violation is
--0.25 ps of hold at FF on an address pin of the handoff buffer memory
-(``u_hb``), inside the macro.
+Balanced at the mean arrival:
+
+=============================== ========== ========= ========== =========
+Port group                      Setup SS   Hold SS   Setup FF   Hold FF
+                                (r13)      (r13)     (r13)      (r13)
+=============================== ========== ========= ========== =========
+hard-read inputs                82.1       104.4     259.4      52.9
+``hr_ready``                    73.3       339.2     241.0      196.1
+host outputs and ``host_ready`` -0.8       96.4      191.4      48.0
+fallback outputs and            -7.7       116.6     170.1      68.3
+``fb_ready``
+AHB                             1,354.2    55.0      1,636.3    22.9
+scan                            136.8      78.9      263.2      32.4
+=============================== ========== ========= ========== =========
+
+At the midpoint every group meets its budget at SS and FF, the closest
+being the fallback data outputs at SS (``fb_data[89]``, 4.4 ps) and the AHB
+write data into the macro at FF (``ahb_hwdata[20]``, 22.9 ps of hold). At
+the mean arrival the host and fallback outputs miss setup at SS by 0.8 and
+7.7 ps. The macro's own sign-off of r13 meets every port with at least
+17.9 ps of output setup at SS (``fb_data[89]``, from ``u_handoff/fb_read``)
+and 60.2 ps of output hold at FF. The likely reason why the top reads less
+on the outputs, reasoned and not measured: its 5% derate applies to the
+whole clock-to-output arc of the model, clock insertion included, where
+the macro's own sign-off credits the clock path that launch and capture
+share. The input figures are optimistic (section 11). Balancing at the
+midpoint instead of the mean moves the budgets by 12 ps at SS, within the
+24 ps spread of the port registers about their mean.
 
 6 Resets
 ========
@@ -203,8 +228,8 @@ codeword on the fallback port as 144 beats, in the order of arrival. Only
 one output port has its valid set at a time, so a sink that holds its ready
 at 0 also stalls the other port and, once both channel banks are full, the
 hard-read stream. The sustained rate must be at least one codeword per 446
-core cycles (specification, section 11), and r12 sustains one per 379
-cycles in simulation with both ready inputs at 1.
+core cycles (specification, section 11), and the bench of r13's sign-off
+sustains one per 379.31 cycles in simulation with both ready inputs at 1.
 
 8 AHB-Lite Slave
 ================
@@ -235,13 +260,13 @@ vertical M9 straps of its grid. The chip's M9 straps must land on them.
 The table below gives the pins.
 
 ===== ============== ============= ============ =========================
-Net   Straps (r12)   Width         Pitch (r12)  First strap from the west
+Net   Straps (r13)   Width         Pitch (r13)  First strap from the west
 ===== ============== ============= ============ =========================
-VDD   16             1.6 um        10.8 um      8.38 um (r12)
-VSS   16             1.6 um        10.8 um      2.98 um (r12)
+VDD   16             1.6 um        10.8 um      8.38 um (r13)
+VSS   16             1.6 um        10.8 um      2.98 um (r13)
 ===== ============== ============= ============ =========================
 
-The straps run from y 1.07 to 140.95 um (r12). The r12 views carry the
+The straps run from y 1.07 to 139.87 um (r13). The r13 views carry the
 grid of the specification, section 13.3, with each net at 10.8 um and the
 two nets alternating every 5.4 um. The Liberty views list ``VDD`` and
 ``VSS`` as plain input pins, and the chip netlist should connect them as
@@ -261,16 +286,19 @@ One instance                 77.1       109.6
 Four instances               308.4      438.4
 ============================ ========== ============
 
-The sign-off of r12 gives 75.8 mW for one instance at TT on the workload.
+The sign-off of r13 gives 73.7 mW for one instance at TT on the workload.
 The macro's own static drop, measured from its M9 straps, must be added to
 the chip's grid drop. The specification, section 13.3, expects 12.7 mV on
 ``VDD`` and 12.2 mV on ``VSS`` (1.8% and 1.7% of the supply) with its grid,
-against a limit of 3% (21 mV) for the macro. The r12 layout has that grid
-and drops 19.7 mV on each rail (2.81% on ``VDD`` and 2.82% on ``VSS``),
-within the limit but above the expected figures. The worst drop is at the
-clock branch gates and balance buffers beside the clock pin on the south
-edge, not at the memories. The chip's IR budget should allow 19.7 mV inside
-each instance.
+against a limit of 3% (21 mV) for the macro. The r13 layout drops 16.4 mV
+on ``VDD`` (2.34%, at the ingress branch gate) and 19.4 mV on ``VSS``
+(2.76%, at a clock buffer of the history memory ``u_his0``), within the
+limit but above the expected figures. The chip's IR budget should allow
+19.4 mV inside each instance. ``doc/images/bfd_ir_r13.png`` maps the drop.
+
+With both clocks running and no codeword in flight, the standard cells of
+r13 draw 11.84% of their power on the workload (1.719 against 14.513 mW at
+TT); the memories' fixed power is not part of that ratio.
 
 10 Test
 =======
@@ -283,7 +311,7 @@ flops of the core reset synchronizer are not scanned.
 The table below gives the chains.
 
 ========== ================= ============ ==========================
-Chain      Ports             Clock        Flops (r12)
+Chain      Ports             Clock        Flops (r13)
 ========== ================= ============ ==========================
 0 to 6     ``scan_in[6:0]``, ``clk``      792 or 793 each, 5,546 in all
            ``scan_out[6:0]``
@@ -291,7 +319,7 @@ Chain      Ports             Clock        Flops (r12)
            ``scan_out[7]``
 ========== ================= ============ ==========================
 
-At 100 MHz the longest chain loads in 7.93 us (r12). Each ``scan_out`` is
+At 100 MHz the longest chain loads in 7.93 us (r13). Each ``scan_out`` is
 driven by a reset flop, so it is known after reset in functional mode, but
 its value has no meaning outside scan test.
 
@@ -313,19 +341,25 @@ SDC         one file for each mode (``func`` and ``shift``)
 =========== =================================================================
 
 Each Liberty view is made from the functional SDC without its driving
-cell, because the chip counts its own drivers. The model carries no OCV,
-so the chip applies its own derate to the macro's arcs, as the read-back
-does. That derate scales the clock-to-output arcs but not the setup and
-hold arcs of the inputs, so input slack at the top reads optimistic. In
-r12 the top gives 71 to 75 ps more setup slack on inputs at SS than the
-macro's own sign-off, and up to 61 ps more hold slack. Output setup slack
-at the top is 9 to 30 ps lower than the macro's own at SS and 5 to 18 ps
-lower at FF. On the core outputs this is mostly the offset between the port
-registers' mean arrival and the balance point (section 4). Hold on
-``scan_out[1]`` reads 104 ps lower at the top than in the macro's own
-sign-off at SS (30.6 against 134.7 ps) and 57 ps lower at FF. Each
+cell, because the chip counts its own drivers. The model carries no OCV
+(its latest clock tree path at SS is 487.5 ps, where the macro with its
+own 5% derate reads 511.9 ps), so the chip applies its own derate to
+the macro's arcs, as the read-back does. That derate scales the
+clock-to-output arcs but not the setup and hold arcs of the inputs, so
+input slack at the top reads optimistic: in r13 the hard-read inputs show
+70.0 to 82.1 ps of setup at SS at the top against 5.9 ps in the macro's
+own sign-off (``hr_valid`` to ``u_ingress/discarding``). Each
 clock-to-output arc holds the latest arrival only, and the scan shift mode
 has no Liberty view.
+
+The model sessions read the final SPEF after renaming, in the session
+only, the 2,000 cells and nets that repair and the tree added inside the
+ingress unit's nested synthesis scopes: their names hold an escaped
+divider that the timer's SPEF reader drops, and without the renaming 1,005
+drivers had no parasitics in r13's model sessions. With it 5 have none and
+none has only some. The SPEF view holds those names as the netlist does;
+a chip flow that reads it with OpenROAD should check the annotation
+(``report_parasitic_annotation``).
 
 The seven memories are the kit's abstract ``fakeram_256x128`` and
 ``fakeregfile_128x64`` views, whose Liberty is typical only. Memory timing
