@@ -87,9 +87,16 @@ foreach {- cell} $sequential {
         lappend flop_dont_use -dont_use $cell
     }
 }
-# Flops are named after the register they hold, for equivalence and scan
+# Flops are named after the register they hold, for equivalence and scan.
+# splitnets creates the single-bit wires in an order that differs from run
+# to run (two runs of the same inputs gave netlists with the same cells but
+# nets bound to other ports of the unit modules, and r14's tree stage then
+# differed from r13's), so the design is sorted by name after it and after
+# the renaming; three runs then gave the same netlist byte for byte.
 splitnets
+sort
 yosys rename -wire {t:$_DFF_*}
+sort
 dfflibmap -liberty [lindex $slow_libs end] {*}$flop_dont_use
 opt -purge
 run_scopes split

@@ -11,19 +11,21 @@ clock `hclk` (`ahb_clk`) at 250 MHz. The macro holds seven memories: two
 channel banks and the handoff buffer (`fakeram_256x128`), and the decision
 and history working memories (`fakeregfile_128x64`).
 
-The closing run r13 reads `SIGNOFF PASS` from `signoff run
-signoff/bfd.toml --record` on its build folder (28 checks passed, 6 not
-applicable, `signoff/pending` empty), and every check of the project's own
-passes on it, the idle ratio among them (11.84%). Release 1.0 is not made:
-the `--release` run, the views and their read-back were not run on r13.
-The run went through `make signoff` in a clean clone with an empty build
-folder and no stage run by hand; the make was started four times, each
-time on a later commit after a fix, and ran again only the stages whose
-inputs had changed (`runs/r13_second_closing_run.rst`). That make's own
-sign-off run read `SIGNOFF FAIL` on two counts that were not design
-misses: the three rows that r12 had left in `signoff/pending` (the checks
-under them passed, and the rows are removed) and the `record` check
-against r12's figures. r12 (90c7aab) is the earlier run of record.
+Release 1.0 is the closing run r13. `signoff run signoff/bfd.toml
+--release` on its build folder reads `SIGNOFF PASS` (29 checks passed, 5
+not applicable, `signoff/pending` empty), every check of the project's own
+passes on it, the idle ratio among them (11.84%), and its hand-off views
+were built and read back in a four-instance top (`doc/integration.rst`,
+`runs/r13_release.rst`). r13 went through `make signoff` in a clean clone
+with an empty build folder and no stage run by hand, but that make was
+started four times, each time on a later commit after a fix, and ran again
+only the stages whose inputs had changed (`runs/r13_second_closing_run.rst`);
+its own sign-off run read `SIGNOFF FAIL` on r12's stale rows in
+`signoff/pending` and on the record check against r12's figures, and the
+pass above comes from later runs of the sign-off command on the same build
+folder. One uninterrupted `make signoff` from a clean clone (r14) was
+started at abef843 and had not finished when this release was made
+(`runs/r14_uninterrupted_run.rst`).
 
 ![Layout of run r13](doc/images/bfd_final_r13.png)
 
@@ -31,8 +33,9 @@ The picture shows the GDS of r13 on M3 to M7 (175.7 x 140.9 um), drawn by
 `flow/gds_image.py` in the GDS stage: the channel banks at the west with
 the initial-syndrome rows above and below them, the decode band in the
 middle, the working memories at the band's north and south edges and the
-handoff buffer at the east. `doc/images/bfd_ir_r12.png` is the static drop
-map of r12 (blue none to red 3%); r13's map was not drawn.
+handoff buffer at the east. `doc/images/bfd_ir_r13.png` is r13's static
+drop map (VDD left, VSS right; blue none to red 3%), drawn by
+`scripts/ir_map.py` from the sign-off run's drop files.
 
 What changed from r12 to r13:
 
@@ -60,8 +63,10 @@ What changed from r12 to r13:
 Every figure below comes from r13 (`runs/r13_second_closing_run.rst`):
 synthesis to placement by the flow of 1bc2745, the tree stage by eb20168's
 flow (run again under 6bbd010 with the same figures), global route onward
-by 6bbd010's, its sign-off run from `make signoff`, and the project's own
-scripts run by `make signoff` on its final netlist.
+by 6bbd010's, its sign-off run from `make signoff` (the same figures in
+the release run), the project's own scripts run by `make signoff` on its
+final netlist, and the views and read-back by the view scripts of 3450e71
+(`runs/r13_release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -85,33 +90,54 @@ scripts run by `make signoff` on its final netlist.
 | Bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 16 of 16 items; 99.87% lines, 99.50% branches; 27 of 30, 17 of 20 | r13 |
 | Gate level | pass | gatesim, equiv, rtl, structure, crossings pass | r13 |
 | Scan | every chain shifts | 8 chains (792 to 793 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset | r13 |
+| Hand-off views | LEF, Liberty SS and FF, netlist, SPEF, SDC, GDS, read back in a four-instance top | built; port groups meet at SS and FF with the top balanced at the Liberty midpoint (worst setup 4.4 ps, `fb_data[89]` at SS; worst hold 22.9 ps, AHB at FF); balanced at the mean arrival, host and fallback outputs -0.8 and -7.7 ps at SS | r13 |
 
 Stage times of r13 with 10 threads: synthesis 77 s, floorplan 21 s,
 global placement 623 s (beside trials), placement 132 s, clock trees
 668 s, global route 691 s, detailed route 3,355 s, ECO 7,274 s (two
-rounds), final 592 s, GDS 38 s. The hand-off views and their read-back
-(`make views`, `make integration`) were not run on r13; `doc/integration.rst`
-gives r12's.
+rounds), final 592 s, GDS 38 s; views 214 s, Liberty SS 60 s and FF 72 s
+with 4 threads.
 
 ## Release 1.0
 
-Release 1.0 is not made. r13 is the candidate: `signoff run
-signoff/bfd.toml --record` on its build folder, with `signoff/pending`
-empty, read `SIGNOFF PASS` (28 checks passed, 6 not applicable) and
-renewed `runs/signoff.csv`.
-`signoff run --release` was not run on r13 before the session ended, and
-the views and their read-back were not made from it. What stays open:
+Release 1.0 is r13's final database with the repository at the commit that
+adds this section; the README's figures come from r13 as the table says.
+Verdict: `signoff run signoff/bfd.toml --release` on r13's build folder,
+from the configuration of abef843, `SIGNOFF PASS bfd: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, with every figure
+equal to the record. The hand-off is `make views` (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF, SDC per mode and each corner's mean clock arrival)
+and `make integration` (their read-back), both run on r13's database with
+the view scripts of 3450e71 (`runs/r13_release.rst`).
 
-- The release run itself, `make views` and `make integration` on r13, and
-  `doc/integration.rst` from r13 (it gives r12's figures now).
+What stays open:
+
+- One uninterrupted `make signoff` from a clean clone: r13's make was
+  started four times. r14, started at abef843, had not finished when the
+  release was made, and its synthesis gave a netlist that differs from
+  r13's for the same inputs (the same 347,620 lines with nets bound to
+  other ports of the unit modules), so its tree stage came out otherwise:
+  6,068 hold buffers after the tree against r13's 2,756, and -30.0 ps of
+  setup at SS before global route against -18.5 ps. The flow does not
+  repeat from synthesis on; the cause in synthesis was not found.
 - Setup at SS has 5.9 ps of margin (`hr_valid` to `u_ingress/discarding`)
-  and hold at FF 6.3 ps: the flow's full parasitics (see above) read closer
-  to sign-off than r12's partial view did, and the ECO stopped when hold
-  cleared 1 ps.
-- The flow's timer still finds no parasitics for 775 drivers and only some
-  for 278 (t14); the slew that sign-off read on r12's 56-pin select net
-  (339.7 ps, where the flow read 109 ps) has no found cause, and the
-  fan-out bound removed the net.
+  and hold at FF 6.3 ps.
+- In the read-back with the chip's registers at the mean clock arrival of
+  the macro's registers (the point from which the specification counts the
+  port budgets), the host and fallback outputs miss setup at SS by 0.8 and
+  7.7 ps under the top's 5% derate on the model's arcs; at the Liberty
+  midpoint, which the integration notes give the chip, every port group
+  meets (worst 4.4 ps, `fb_data[89]`). The macro's own sign-off gives those
+  outputs 17.9 ps or more.
+- The cells and nets that repair and the tree add inside the ingress unit's
+  nested synthesis scopes carry an escaped divider in their names, which
+  the timer's SPEF reader drops: the model sessions rename them (1,005
+  drivers without parasitics to 5), but the ECO and final stages of r13
+  still timed 775 drivers without parasitics. Sign-off extracts its own
+  and is not affected. The SPEF view holds the names as the netlist does.
+- The slew that sign-off read on r12's 56-pin select net (339.7 ps, where
+  the flow read 109 ps) has no found cause, and the fan-out bound removed
+  the net.
 - Six surviving mutants, each with the reason it changes no port value
   (f04); the bench allows no look inside `dut`, so no test was added.
 
@@ -122,7 +148,7 @@ with every enabled register gated; the grid for IR; the balanced clock tree
 with memory clock buffers and chain ends by arrival; the flow from
 synthesis to GDS with an ECO stage in rounds and stage stamps by setting;
 the hand-off views and their read-back in a four-instance top
-(`doc/integration.rst`, from r12).
+(`doc/integration.rst`, from r13).
 
 ## Documents
 
@@ -162,8 +188,8 @@ beside a stage of r13. The flow stages are make targets:
 | `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends by clock arrival), then repair at SS and FF in a second session; global route with repair; detailed route |
 | `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route of the nets it touched |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
-| `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode, GDS |
-| `make integration` | the views read back in a four-instance top at SS and FF (`build/bfd/integration/`) |
+| `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, each corner's mean clock arrival, netlist, SPEF, SDC per mode, GDS |
+| `make integration` | the views read back in a four-instance top at SS and FF, with the top's registers at the views' mean clock arrival and at the Liberty midpoint (`build/bfd/integration/`) |
 | `make signoff` | the project's own checks (log in `build/bfd/logs/own_checks.log`) beside `signoff run signoff/bfd.toml`, both to the end; fails if either fails |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
@@ -173,8 +199,11 @@ when the content of its inputs changes. Of `flow/settings.tcl` and
 and the procs that it called, as `flow/record.tcl` records them next to the
 stage's stamp in `build/bfd/stamps/`, so an edit to any other setting runs
 nothing again. `scripts/check_stamps.sh build/bfd` checks this on a build
-made through floorplan. `NUM_THREADS` (default 8) sets the
-OpenROAD thread count, and results repeat exactly at a fixed count.
+made through floorplan. `NUM_THREADS` (default 8) sets the OpenROAD thread
+count. Results do not repeat exactly from synthesis on: r14's synthesis of
+r13's inputs gave a netlist with the same cells bound in another order
+(see Release 1.0), and r13's tree stage, run twice on the same placed
+database, gave the same figures but not the same database.
 
 ## Repository
 
