@@ -118,8 +118,9 @@ What stays open:
   r13's for the same inputs (the same 347,620 lines with nets bound to
   other ports of the unit modules), so its tree stage came out otherwise:
   6,068 hold buffers after the tree against r13's 2,756, and -30.0 ps of
-  setup at SS before global route against -18.5 ps. The flow does not
-  repeat from synthesis on; the cause in synthesis was not found.
+  setup at SS before global route against -18.5 ps. The cause was the
+  order in which synthesis split the nets; fcd97bc sorts the design there,
+  and no full run has been made from it yet.
 - Setup at SS has 5.9 ps of margin (`hr_valid` to `u_ingress/discarding`)
   and hold at FF 6.3 ps.
 - In the read-back with the chip's registers at the mean clock arrival of
@@ -200,10 +201,13 @@ and the procs that it called, as `flow/record.tcl` records them next to the
 stage's stamp in `build/bfd/stamps/`, so an edit to any other setting runs
 nothing again. `scripts/check_stamps.sh build/bfd` checks this on a build
 made through floorplan. `NUM_THREADS` (default 8) sets the OpenROAD thread
-count. Results do not repeat exactly from synthesis on: r14's synthesis of
-r13's inputs gave a netlist with the same cells bound in another order
-(see Release 1.0), and r13's tree stage, run twice on the same placed
-database, gave the same figures but not the same database.
+count. Synthesis sorts the design after splitting nets and naming the
+flops, since their creation order varied from run to run: r14's synthesis
+of r13's inputs gave the same cells with nets bound to other ports of the
+unit modules, and its tree stage then came out otherwise. With the sort
+(fcd97bc), three runs gave one netlist byte for byte; no full run has been
+made from it yet. r13's tree stage, run twice on the same placed database,
+gave the same figures but not the same database.
 
 ## Repository
 
