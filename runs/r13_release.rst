@@ -85,6 +85,18 @@ The outline read back as 175.662 x 140.940 um with 131 signal pins on the
 west edge (M6), 326 on the east (M6) and 108 on the south (M5), and 16
 straps of each supply on M9 at a 10.80 um pitch.
 
+The read-back was run once on each bad input below (r13's LEF and SS
+Liberty in a scratch folder) and failed each time with exit 1:
+
+==================================== ==========================================================
+Input                                Message
+==================================== ==========================================================
+arrival line ``clk core_clk 42o.1``  ``line 'clk core_clk 42o.1' of ... is not 'PIN CLOCK PS'``
+no ``hclk`` line                     ``... gives no mean arrival for hclk``
+no arrival file                      ``... bfd_top_ss.arrival is missing``
+``BALANCE=centre``                   ``BALANCE must be mean or midpoint, not 'centre'``
+==================================== ==========================================================
+
 3 Open
 ------
 
