@@ -49,7 +49,9 @@ and r12 Closing Run with Flat Synthesis, the New Grid and a Balanced Tree.
 The trials that set up r12 are in t12 Trials of the Clock Tree, Grid and
 Route before r12, and t13 Second ECO Round on r12's Final Database tries the
 next step on r12's misses. r13 Second Closing Run: Gated Reset Registers,
-ECO Rounds, Full Parasitics follows the trials in t14 Trials before r13.
+ECO Rounds, Full Parasitics follows the trials in t14 Trials before r13,
+and r13 Release 1.0: Release Sign-off, Views and Read-back makes the
+release from it.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.
