@@ -33,9 +33,11 @@ The picture shows the GDS of r13 on M3 to M7 (175.7 x 140.9 um), drawn by
 `flow/gds_image.py` in the GDS stage: the channel banks at the west with
 the initial-syndrome rows above and below them, the decode band in the
 middle, the working memories at the band's north and south edges and the
-handoff buffer at the east. `doc/images/bfd_ir_r13.png` is r13's static
-drop map (VDD left, VSS right; blue none to red 3%), drawn by
-`scripts/ir_map.py` from the sign-off run's drop files.
+handoff buffer at the east. Below it, r13's static drop (VDD left, VSS
+right; blue none to red 3%), drawn by `scripts/ir_map.py` from the drop
+files of r13's sign-off run.
+
+![Static drop of run r13](doc/images/bfd_ir_r13.png)
 
 What changed from r12 to r13:
 
