@@ -61,6 +61,7 @@ proc read_corner_views {} {
 # sign-off extraction's: r12's final stage saw no slew miss where sign-off
 # read 339.7 ps on a 56-pin net (limit 320 ps).
 proc extract_routed {spef} {
+    plain_scope_names
     set tech [ord::get_db_tech]
     set handle [open $::platform_dir/setRC.tcl]
     set cuts 0
@@ -95,8 +96,33 @@ proc extract_routed {spef} {
     close $handle
 }
 
+# Repair and the tree name the cells and nets that they add inside the
+# nested synthesis scopes (u_ingress/u_init_syndrome and its rows) after the
+# scope's escaped name, as in 'u_ingress\/u_init_syndrome/hold7620', while
+# synthesis names that scope's own cells 'u_ingress/u_init_syndrome/_3372_'.
+# The SPEF writes the escaped names as they stand, and the reader, with '|'
+# as the divider, drops the escape and finds neither the cell nor the net:
+# on r13's final database 1,005 drivers had no parasitics and 483 only
+# some, all in that unit, and 775 in r13's ECO. The escape is dropped from
+# the names in the database before a SPEF is written or read (r13's final
+# database: 2,000 names, then 5 drivers without parasitics and none partly).
+proc plain_scope_names {} {
+    set renamed 0
+    set block [ord::get_db_block]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        set name [$object getName]
+        if {[string first "\\/" $name] < 0} continue
+        if {![$object rename [string map {"\\/" /} $name]]} {
+            error "could not rename $name"
+        }
+        incr renamed
+    }
+    puts "names of nested scopes without their escape: $renamed"
+}
+
 # Reads a SPEF of extract_routed, whose divider is '|', for one corner
 proc read_routed_spef {corner spef} {
+    plain_scope_names
     sta::set_path_divider |
     set failed [catch {read_spef -corner $corner $spef} message]
     sta::set_path_divider /

@@ -4,6 +4,8 @@
 
 source flow/common.tcl
 read_db $build_dir/5_3_eco.odb
+# The netlist, DEF and database below name the cells as the SPEF does
+plain_scope_names
 read_corner_views
 exclude_cells
 set ::clock_tree_built 1

@@ -49,34 +49,9 @@ proc read_parasitics {} {
 # Liberty view
 # -----------------------------------------------------------------------------
 
-# Repair and the tree name the cells and nets that they add inside the
-# nested synthesis scopes (u_ingress/u_init_syndrome and its rows) after the
-# scope's escaped name, as in 'u_ingress\/u_init_syndrome/hold7620'. The
-# SPEF gives such a name as 'u_ingress\/u_init_syndrome/hold7620', which the
-# reader, with '|' as the divider, turns into 'u_ingress/u_init_syndrome/
-# hold7620', so it finds neither the cell nor the net: on r13's final
-# database 1,005 drivers had no parasitics and 483 only some, all in that
-# unit. Inside a model session those names lose the escape before the SPEF
-# is read (r13: 5 drivers without parasitics, none partly). The database is
-# not written back, and the netlist and LEF session keeps the names.
-proc plain_scope_names {} {
-    set renamed 0
-    set block [ord::get_db_block]
-    foreach object [concat [$block getInsts] [$block getNets]] {
-        set name [$object getName]
-        if {[string first "\\/" $name] < 0} continue
-        if {![$object rename [string map {"\\/" /} $name]]} {
-            error "could not rename $name"
-        }
-        incr renamed
-    }
-    puts "names of nested scopes without their escape: $renamed"
-}
-
 # Only the one corner is loaded, because with both corners loaded the fast
 # model takes the slow clock-to-output delays and shows no hold at the top.
 if {$view_corner ne ""} {
-    plain_scope_names
     set corners [list $view_corner]
     read_corner_views
     set_parasitic_estimates

@@ -134,10 +134,14 @@ What stays open:
   outputs 17.9 ps or more.
 - The cells and nets that repair and the tree add inside the ingress unit's
   nested synthesis scopes carry an escaped divider in their names, which
-  the timer's SPEF reader drops: the model sessions rename them (1,005
-  drivers without parasitics to 5), but the ECO and final stages of r13
-  still timed 775 drivers without parasitics. Sign-off extracts its own
-  and is not affected. The SPEF view holds the names as the netlist does.
+  the timer's SPEF reader drops: r13's ECO and final stages timed 775
+  drivers without parasitics, and its model sessions 1,005 until the views
+  renamed them (then 5). Sign-off extracts its own and is not affected.
+  Since a9c0d0e every extraction and SPEF read of the flow drops the escape
+  from those names first (on r13's ECO database: 5 drivers without
+  parasitics, and the flow's timer read +4.7 ps of setup and +6.3 ps of
+  hold against sign-off's +5.9 and +6.3); no full run has been made with
+  it. r13's SPEF view holds the escaped names as its netlist does.
 - The slew that sign-off read on r12's 56-pin select net (339.7 ps, where
   the flow read 109 ps) has no found cause, and the fan-out bound removed
   the net.
