@@ -137,7 +137,7 @@ What stays open:
   the timer's SPEF reader drops: r13's ECO and final stages timed 775
   drivers without parasitics, and its model sessions 1,005 until the views
   renamed them (then 5). Sign-off extracts its own and is not affected.
-  Since a9c0d0e every extraction and SPEF read of the flow drops the escape
+  Since fc0d0bf every extraction and SPEF read of the flow drops the escape
   from those names first (on r13's ECO database: 5 drivers without
   parasitics, and the flow's timer read +4.7 ps of setup and +6.3 ps of
   hold against sign-off's +5.9 and +6.3); no full run has been made with
