@@ -156,5 +156,5 @@ passed and failed as a whole on its sign-off run's verdict.
 configuration (``signoff/pending`` empty) on r13's build folder:
 ``SIGNOFF PASS bfd: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record``. It wrote 19 figures to ``runs/signoff.csv``. The
-``--release`` run, ``make views`` and ``make integration`` were not run on
-r13.
+``--release`` run, ``make views`` and ``make integration`` on r13 followed
+on 2026-12-26, in r13 Release 1.0: Release Sign-off, Views and Read-back.
