@@ -87,12 +87,56 @@ proc slew_drivers {} {
 # Repair
 # -----------------------------------------------------------------------------
 
+# The detailed route of an ECO can stop with DRT-1231, a pin without an
+# access point, on a net that the repair did not touch: r14's first round
+# stopped so on u_handoff/copy_data[67]/D in its second pass. The
+# net of each pin that the router names loses its wires too, keeping its
+# guides, and the route runs again, at most access_retries times.
+set access_retries 3
+
+proc free_pin_net {pin} {
+    set block [ord::get_db_block]
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set term_name [string range $pin [expr {$split + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\\[" "\[" "\\\]" "\]"} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "DRT-1231 names pin $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names pin $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "pin $pin without access: net [$net getName] routed again"
+}
+
 proc route_touched {} {
     set end_iteration $::route_end_iteration
     if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
         set end_iteration $::env(ROUTE_END_ITERATION)
     }
-    detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+    set command [list detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1]
+    for {set attempt 0} {1} {incr attempt} {
+        set log ""
+        if {![catch {tee -variable log $command} message]} {
+            break
+        }
+        set pins [lmap {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $::access_retries} {
+            error $message
+        }
+        foreach pin [lsort -unique $pins] {
+            free_pin_net $pin
+        }
+    }
     if {![design_is_routed]} {
         error "design has unrouted nets after the repair"
     }
