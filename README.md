@@ -23,9 +23,10 @@ only the stages whose inputs had changed (`runs/r13_second_closing_run.rst`);
 its own sign-off run read `SIGNOFF FAIL` on r12's stale rows in
 `signoff/pending` and on the record check against r12's figures, and the
 pass above comes from later runs of the sign-off command on the same build
-folder. One uninterrupted `make signoff` from a clean clone (r14) was
-started at abef843 and had not finished when this release was made
-(`runs/r14_uninterrupted_run.rst`).
+folder. One uninterrupted `make signoff` from a clean clone (r14, started
+at abef843) stopped in its ECO stage when OpenROAD's detailed route found
+a pin without an access point (`runs/r14_uninterrupted_run.rst`); the ECO
+stage now routes again after such a stop, and r14 was resumed with it.
 
 ![Layout of run r13](doc/images/bfd_final_r13.png)
 
@@ -115,8 +116,12 @@ the view scripts of 3450e71 (`runs/r13_release.rst`).
 What stays open:
 
 - One uninterrupted `make signoff` from a clean clone: r13's make was
-  started four times. r14, started at abef843, had not finished when the
-  release was made, and its synthesis gave a netlist that differs from
+  started four times. r14, started at abef843, stopped after 161 minutes
+  in the ECO stage: round 1's detailed route ended with DRT-1231 (a pin
+  without an access point, `u_handoff/copy_data[67]/D`, on a net that the
+  repair had not touched). 9719461 frees such a pin's net and routes again
+  (tried with the router stubbed), and r14 was started again from its ECO
+  stage with it. r14's synthesis also gave a netlist that differs from
   r13's for the same inputs (the same 347,620 lines with nets bound to
   other ports of the unit modules), so its tree stage came out otherwise:
   6,068 hold buffers after the tree against r13's 2,756, and -30.0 ps of
