@@ -31,6 +31,7 @@ r12 2026-12-25 88538b5 64        global route +4.3      0.0        +9.2 FF  0   
 r12 2026-12-25 90c7aab 64        sign-off     +35.1     0.0        -0.25 FF 0         0       60,407, 51%
 r13 2026-12-25 6bbd010 64        global route +2.7      0.0        +9.1 FF  0         0       57,320, 51%
 r13 2026-12-26 6bbd010 64        sign-off     +5.9      0.0        +6.3 FF  0         0       57,901, 51%
+r14 2026-12-26 abef843 64        global route +0.5      0.0        +7.4 FF  0         0       56,870, 51%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
@@ -51,7 +52,8 @@ Route before r12, and t13 Second ECO Round on r12's Final Database tries the
 next step on r12's misses. r13 Second Closing Run: Gated Reset Registers,
 ECO Rounds, Full Parasitics follows the trials in t14 Trials before r13,
 and r13 Release 1.0: Release Sign-off, Views and Read-back makes the
-release from it.
+release from it. r14 Attempt at One Uninterrupted Closing Run stopped in
+its ECO stage and found that synthesis did not repeat.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.
