@@ -335,6 +335,8 @@ View        Content
 GDS         final layout
 LEF         outline, pins and obstructions on every layer
 Liberty     timing model at SS and at FF, each written with one corner loaded
+Arrival     mean clock arrival at the registers of each clock pin, at SS and
+            at FF, from the same sessions as the Liberty views
 Netlist     final Verilog netlist with scan
 SPEF        parasitics extracted from the final layout
 SDC         one file for each mode (``func`` and ``shift``)
