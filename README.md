@@ -61,6 +61,20 @@ What changed from r12 to r13:
 - `make signoff` runs the own checks beside the sign-off run, both to the
   end.
 
+What changed after r13, none of it yet through a full run:
+
+- Synthesis sorts the design after splitting nets and naming the flops,
+  whose order varied from run to run (fcd97bc).
+- Every extraction and SPEF read of the flow first drops the escape from
+  the names that repair and the tree give inside the nested ingress
+  scopes, which the reader did not find (fc0d0bf; the views did it on r13
+  from 3450e71).
+- The ECO stage routes again when the router stops on a pin without an
+  access point (9719461).
+- The views give each corner's mean clock arrival at the registers, and
+  the read-back balances the top both there and at the Liberty midpoint
+  (b1c2b46).
+
 ## Targets and results
 
 Every figure below comes from r13 (`runs/r13_second_closing_run.rst`):
