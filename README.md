@@ -61,7 +61,7 @@ What changed from r12 to r13:
 - `make signoff` runs the own checks beside the sign-off run, both to the
   end.
 
-What changed after r13, none of it yet through a full run:
+What changed after r13 (the first three have not been through a full run; the views ran on r13):
 
 - Synthesis sorts the design after splitting nets and naming the flops,
   whose order varied from run to run (fcd97bc).
