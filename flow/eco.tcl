@@ -89,10 +89,15 @@ proc slew_drivers {} {
 
 # The detailed route of an ECO can stop with DRT-1231, a pin without an
 # access point, on a net that the repair did not touch: r14's first round
-# stopped so on u_handoff/copy_data[67]/D in its second pass. The
-# net of each pin that the router names loses its wires too, keeping its
-# guides, and the route runs again, at most access_retries times.
-set access_retries 3
+# stopped so on u_handoff/copy_data[67]/D in its second pass. After the
+# first such stop the net of each pin that the router names loses its
+# wires, keeping its guides, and the route runs again; r14's route then
+# stopped in the same pass on u_counters/limit_count[20]/SE. After a
+# second stop every signal net loses its wires, keeping its guides, and
+# the design is routed again from them (the sign-off command's closing
+# notes report 20 minutes for that on a block, with slack within 7 ps; it
+# has not been run here). A third stop ends the stage.
+set access_retries 2
 
 proc free_pin_net {pin} {
     set block [ord::get_db_block]
@@ -118,6 +123,19 @@ proc free_pin_net {pin} {
     puts "pin $pin without access: net [$net getName] routed again"
 }
 
+proc free_all_nets {} {
+    set freed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr freed
+        }
+    }
+    puts "pins without access again: $freed nets routed again from their guides"
+}
+
 proc route_touched {} {
     set end_iteration $::route_end_iteration
     if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
@@ -133,8 +151,12 @@ proc route_touched {} {
         if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $::access_retries} {
             error $message
         }
-        foreach pin [lsort -unique $pins] {
-            free_pin_net $pin
+        if {$attempt == 0} {
+            foreach pin [lsort -unique $pins] {
+                free_pin_net $pin
+            }
+        } else {
+            free_all_nets
         }
     }
     if {![design_is_routed]} {
