@@ -71,4 +71,18 @@ stub failing with another error passed that error through.
 
 The make was started again at 05:50 in the same clone with
 ``flow/eco.tcl`` of 9719461 (every earlier stage kept its stamp), so r14
-is not an uninterrupted run either.
+is not an uninterrupted run either. The ECO stage repeated r14's first
+start exactly up to the stop: round 0 read setup -2.0 ps and hold
+-16.9 ps, round 1 inserted 2 hold buffers, routed 3,077 nets again, and
+the route stopped on the same pin in its second pass (06:41). The stage
+freed ``u_handoff/_0763_`` and routed again: 3,447 violations after the
+first pass and 1,056 after the next, and at the start of the second pass
+(07:30) it stopped on another pin, ``u_counters/limit_count\[20\]$_DFF_P_/SE``
+(net ``net5335``). It freed that net too and started a third route, which
+was still running when this record was written; each attempt takes about
+35 minutes.
+
+Since two stops came one after the other on different pins, 5fa3216 frees
+every signal net's wires after a second stop and routes the design again
+from its guides, and ends the stage after a third (tried with the router
+stubbed; not yet run).

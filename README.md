@@ -70,7 +70,8 @@ What changed after r13 (the first three have not been through a full run; the vi
   scopes, which the reader did not find (fc0d0bf; the views did it on r13
   from 3450e71).
 - The ECO stage routes again when the router stops on a pin without an
-  access point (9719461).
+  access point: the named pins' nets first (9719461), every signal net
+  from its guides after a second stop (5fa3216).
 - The views give each corner's mean clock arrival at the registers, and
   the read-back balances the top both there and at the Liberty midpoint
   (b1c2b46).
@@ -135,7 +136,11 @@ What stays open:
   without an access point, `u_handoff/copy_data[67]/D`, on a net that the
   repair had not touched). 9719461 frees such a pin's net and routes again
   (tried with the router stubbed), and r14 was started again from its ECO
-  stage with it. r14's synthesis also gave a netlist that differs from
+  stage with it: the route stopped on the same pin, routed again after
+  freeing its net, and stopped at the same pass on another pin
+  (`u_counters/limit_count[20]/SE`); a third attempt was running when this
+  was written. 5fa3216 routes every signal net again from its guides after
+  a second stop (not yet run). r14's synthesis also gave a netlist that differs from
   r13's for the same inputs (the same 347,620 lines with nets bound to
   other ports of the unit modules), so its tree stage came out otherwise:
   6,068 hold buffers after the tree against r13's 2,756, and -30.0 ps of
