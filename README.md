@@ -118,8 +118,11 @@ with 4 threads.
 
 ## Release 1.0
 
-Release 1.0 is r13's final database with the repository at the commit that
-adds this section; the README's figures come from r13 as the table says.
+Release 1.0 is r13's final database, made by the flow of 6bbd010, with
+its documents in this repository; the README's figures come from r13 as
+the table says. The flow changes made after r13 (listed at the top) are
+in the repository and have not been through a full run, so `make` from
+this commit does not rebuild r13 byte for byte.
 Verdict: `signoff run signoff/bfd.toml --release` on r13's build folder,
 from the configuration of abef843, `SIGNOFF PASS bfd: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`, with every figure
