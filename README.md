@@ -209,8 +209,8 @@ model tests and `signoff run signoff/bfd.toml --only
 lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check. On a clean clone with an empty HOME and an empty build folder it
-passed in 10 min 51 s at 32dcf24 and in 8 min 57 s at 334c2e0, each time
-beside a stage of r14. The flow stages are make targets:
+passed in 10 min 51 s at 32dcf24, 8 min 57 s at 334c2e0 and 9 min 52 s at
+5345341, each time beside a stage of r14. The flow stages are make targets:
 
 | Target | Result |
 |---|---|
