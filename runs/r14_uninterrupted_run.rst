@@ -78,9 +78,11 @@ the route stopped on the same pin in its second pass (06:41). The stage
 freed ``u_handoff/_0763_`` and routed again: 3,447 violations after the
 first pass and 1,056 after the next, and at the start of the second pass
 (07:30) it stopped on another pin, ``u_counters/limit_count\[20\]$_DFF_P_/SE``
-(net ``net5335``). It freed that net too and started a third route, which
-was still running when this record was written; each attempt takes about
-35 minutes.
+(net ``net5335``). It freed that net too and started a third route: 3,999
+violations after the first pass and 1,579 after the next, and at 08:06 it
+was a fifth of the way through the second pass with no stop. Each attempt
+takes about 35 minutes. The run was still in this route when the work was
+landed, and it ends with the session, so r14 has no final database.
 
 Since two stops came one after the other on different pins, 5fa3216 frees
 every signal net's wires after a second stop and routes the design again

@@ -141,8 +141,9 @@ What stays open:
   (tried with the router stubbed), and r14 was started again from its ECO
   stage with it: the route stopped on the same pin, routed again after
   freeing its net, and stopped at the same pass on another pin
-  (`u_counters/limit_count[20]/SE`); a third attempt was running when this
-  was written. 5fa3216 routes every signal net again from its guides after
+  (`u_counters/limit_count[20]/SE`); a third attempt was past that point
+  without a stop when the work was landed, and the run ends with the
+  session, so r14 has no final database. 5fa3216 routes every signal net again from its guides after
   a second stop (not yet run). r14's synthesis also gave a netlist that differs from
   r13's for the same inputs (the same 347,620 lines with nets bound to
   other ports of the unit modules), so its tree stage came out otherwise:
