@@ -96,7 +96,12 @@ than the chip's own registers by about the macro's insertion delay. The
 Liberty views carry that delay only as the earliest and latest clock tree
 path of each clock pin. ``make views`` therefore also writes, for each
 corner, the mean clock arrival at the macro's registers
-(``bfd_top_ss.arrival`` and ``bfd_top_ff.arrival``).
+(``bfd_top_ss.arrival`` and ``bfd_top_ff.arrival``). Like the Liberty
+view, it counts from the clock pin with no driver in front of it: the
+macro's own sign-off, whose SDC drives each clock port with a
+``BUFx4_ASAP7_75t_L``, reads a mean 25.0 ps later for ``clk`` and 18.1 ps
+later for ``hclk`` at SS (449.3 and 175.0 ps on r13,
+``runs/r13_clock_reference.rst``).
 
 The table below gives the insertion delay of the rising edge, in ps.
 
@@ -184,11 +189,17 @@ write data into the macro at FF (``ahb_hwdata[20]``, 22.9 ps of hold). At
 the mean arrival the host and fallback outputs miss setup at SS by 0.8 and
 7.7 ps. The macro's own sign-off of r13 meets every port with at least
 17.9 ps of output setup at SS (``fb_data[89]``, from ``u_handoff/fb_read``)
-and 60.2 ps of output hold at FF. The likely reason why the top reads less
-on the outputs, reasoned and not measured: its 5% derate applies to the
-whole clock-to-output arc of the model, clock insertion included, where
-the macro's own sign-off credits the clock path that launch and capture
-share. The input figures are optimistic (section 11). Balancing at the
+and 60.2 ps of output hold at FF. The reason, read from r13's reports
+(``runs/r13_clock_reference.rst``): sign-off counts an output budget from
+one reference register near the mean arrival, taken at its late clock
+arrival, which for ``fb_data[89]`` at SS lies 30.3 ps after the mean; the
+read-back counts from the mean itself. Launch and capture share only the
+clock port, so no shared-path credit enters. Counted from the mean itself
+in the macro's own timing, the host and fallback outputs of r13 miss setup
+at SS by 5.8 and 12.5 ps: a chip that balances at the mean should take
+6 and 13 ps less outside time on those outputs than the table gives, or
+balance at the midpoint, as section 4 advises.
+The input figures are optimistic (section 11). Balancing at the
 midpoint instead of the mean moves the budgets by 12 ps at SS, within the
 24 ps spread of the port registers about their mean.
 

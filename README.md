@@ -156,10 +156,15 @@ What stays open:
 - In the read-back with the chip's registers at the mean clock arrival of
   the macro's registers (the point from which the specification counts the
   port budgets), the host and fallback outputs miss setup at SS by 0.8 and
-  7.7 ps under the top's 5% derate on the model's arcs; at the Liberty
-  midpoint, which the integration notes give the chip, every port group
-  meets (worst 4.4 ps, `fb_data[89]`). The macro's own sign-off gives those
-  outputs 17.9 ps or more.
+  7.7 ps; at the Liberty midpoint, which the integration notes give the
+  chip, every port group meets (worst 4.4 ps, `fb_data[89]`). Sign-off
+  gives those outputs 17.9 ps or more because it counts an output budget
+  from one reference register taken at its late clock arrival, 30.3 ps
+  after the mean for `fb_data[89]` at SS. Counted from the mean itself in
+  the macro's own timing, r13's host and fallback outputs miss setup at SS
+  by 5.8 and 12.5 ps: the fallback data path runs 375 ps from its register
+  (`u_handoff/fb_read` through a fan-out of 31 to the output buffer) against
+  the specification's estimate of 150 ps (`runs/r13_clock_reference.rst`).
 - The cells and nets that repair and the tree add inside the ingress unit's
   nested synthesis scopes carry an escaped divider in their names, which
   the timer's SPEF reader drops: r13's ECO and final stages timed 775
