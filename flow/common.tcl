@@ -129,6 +129,31 @@ proc read_routed_spef {corner spef} {
     if {$failed} { error $message }
 }
 
+# Violations that the detailed router left, from its -output_drc report,
+# which it writes empty when none is left. A missing report is an error,
+# never a zero.
+proc router_violations {report} {
+    if {![file readable $report]} {
+        error "$report is missing: the detailed route wrote no violation report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    return [regexp -all -line {^\s*violation type:} $text]
+}
+
+# A detailed route that ended with violations stops the stage, unless
+# ROUTE_END_ITERATION bounds it as a trial. r15's ECO route stopped at 945
+# violations after 64 passes, 20 of them shorts, and nothing stopped it.
+proc require_clean_route {report} {
+    set violations [router_violations $report]
+    puts "router violations: $violations"
+    if {$violations > 0 && !([info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne "")} {
+        error "the detailed route ended with $violations violations ($report)"
+    }
+    return $violations
+}
+
 # Repair uses no cell that synthesis was not allowed to use
 proc exclude_cells {} {
     foreach pattern $::dont_use_cells {

@@ -95,8 +95,11 @@ proc slew_drivers {} {
 # stopped in the same pass on u_counters/limit_count[20]/SE. After a
 # second stop every signal net loses its wires, keeping its guides, and
 # the design is routed again from them (the sign-off command's closing
-# notes report 20 minutes for that on a block, with slack within 7 ps; it
-# has not been run here). A third stop ends the stage.
+# notes report 20 minutes for that on a block, with slack within 7 ps).
+# In r15 that route did not converge: it stood at 945 violations from its
+# fifth pass to its 64th, 597 of them on clock nets and 810 against the
+# rails on M1 and M2. A route that ends with violations now stops the
+# stage (require_clean_route). A third stop ends the stage too.
 set access_retries 2
 
 proc free_pin_net {pin} {
@@ -141,9 +144,11 @@ proc route_touched {} {
     if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
         set end_iteration $::env(ROUTE_END_ITERATION)
     }
-    set command [list detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1]
+    set drc_report $::report_dir/eco_drc.rpt
+    set command [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1]
     for {set attempt 0} {1} {incr attempt} {
         set log ""
+        file delete $drc_report
         if {![catch {tee -variable log $command} message]} {
             break
         }
@@ -162,6 +167,7 @@ proc route_touched {} {
     if {![design_is_routed]} {
         error "design has unrouted nets after the repair"
     }
+    require_clean_route $drc_report
 }
 
 proc net_pins {} {

@@ -27,16 +27,11 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
 # Checks and reports
 # -----------------------------------------------------------------------------
 
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set violations [router_violations $drc_report]
 set handle [open $report_dir/route_summary.txt w]
 puts $handle "router violations: $violations"
 close $handle
-puts "router violations: $violations"
+require_clean_route $drc_report
 
 check_antennas -report_file $report_dir/route_antennas.txt
 if {![design_is_routed]} {
