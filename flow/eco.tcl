@@ -93,7 +93,7 @@ proc slew_drivers {} {
 # first such stop the net of each pin that the router names loses its
 # wires, keeping its guides, and the route runs again; r14's route then
 # stopped in the same pass on u_counters/limit_count[20]/SE. After a
-# second stop every signal net loses its wires, keeping its guides, and
+# second stop every signal net (clock nets aside) loses its wires, keeping its guides, and
 # the design is routed again from them (the sign-off command's closing
 # notes report 20 minutes for that on a block, with slack within 7 ps).
 # In r15 that route did not converge: it stood at 945 violations from its
@@ -126,17 +126,22 @@ proc free_pin_net {pin} {
     puts "pin $pin without access: net [$net getName] routed again"
 }
 
+# Clock nets keep their wires: the repair leaves them alone (a clock net
+# that it does change is freed with the touched nets). In r15, where this
+# freed them too, the route could not clear 945 violations: 810 lay
+# against the M1 and M2 rails, 716 of them at the tree's BUFx12 buffers,
+# on clock nets under the tree's double-spacing rule.
 proc free_all_nets {} {
     set freed 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr freed
         }
     }
-    puts "pins without access again: $freed nets routed again from their guides"
+    puts "pins without access again: $freed signal nets routed again from their guides, clock nets kept"
 }
 
 proc route_touched {} {
