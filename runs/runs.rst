@@ -32,12 +32,16 @@ r12 2026-12-25 90c7aab 64        sign-off     +35.1     0.0        -0.25 FF 0   
 r13 2026-12-25 6bbd010 64        global route +2.7      0.0        +9.1 FF  0         0       57,320, 51%
 r13 2026-12-26 6bbd010 64        sign-off     +5.9      0.0        +6.3 FF  0         0       57,901, 51%
 r14 2026-12-26 abef843 64        global route +0.5      0.0        +7.4 FF  0         0       56,870, 51%
+r15 2026-12-26 fde190a 64        global route +1.9      0.0        +9.7 FF  0         0       58,079, 51%
+r15 2026-12-26 fde190a 64        sign-off     +30.7     0.0        +3.1 FF  0         see r15 58,443, 51%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
 the router's count as signoff reads it. The DRC figure of r10 is the
 router's count after iteration 2 of a route stopped in iteration 3, and
-r11's that of its finished route.
+r11's that of its finished route. For r15 the sign-off read 0, while
+the router's own report of its ECO route held 945 violations, 20 of them
+shorts (r15 Closing Run: One Uninterrupted make signoff).
 
 The records, in this folder, are titled by run: r01 First Placement at 128
 Lanes, r02 Cell Counts at 128 and 64 Lanes, r03 First Placement at 64 Lanes,
@@ -53,7 +57,10 @@ next step on r12's misses. r13 Second Closing Run: Gated Reset Registers,
 ECO Rounds, Full Parasitics follows the trials in t14 Trials before r13,
 and r13 Release 1.0: Release Sign-off, Views and Read-back makes the
 release from it. r14 Attempt at One Uninterrupted Closing Run stopped in
-its ECO stage and found that synthesis did not repeat.
+its ECO stage and found that synthesis did not repeat. r15 Closing Run:
+One Uninterrupted make signoff ran to its verdict, with an ECO route that
+ended with violations, and r13 Clock Reference: Mean Arrival, Driving Cell
+and Reference Register explains two of Release 1.0's figures.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

@@ -23,10 +23,22 @@ only the stages whose inputs had changed (`runs/r13_second_closing_run.rst`);
 its own sign-off run read `SIGNOFF FAIL` on r12's stale rows in
 `signoff/pending` and on the record check against r12's figures, and the
 pass above comes from later runs of the sign-off command on the same build
-folder. One uninterrupted `make signoff` from a clean clone (r14, started
-at abef843) stopped in its ECO stage when OpenROAD's detailed route found
-a pin without an access point (`runs/r14_uninterrupted_run.rst`); the ECO
-stage now routes again after such a stop, and r14 was resumed with it.
+folder.
+
+One uninterrupted `make signoff` from a clean clone with an empty build
+folder (r15, at fde190a, `runs/r15_closing_run.rst`) ran from synthesis
+to its verdict in 264 minutes with no restart and no stage run by hand.
+Its sign-off read `SIGNOFF FAIL` on the record check alone (setup slack
++30.7 ps against r13's +5.9 ps, wire length 2.1% longer); every other
+check passed, and so did the own checks. r15 is nevertheless not closed:
+the detailed route of its ECO stage, after two stops on pins without an
+access point, routed every net again and ended at 945 violations, 20 of
+them shorts, which neither the flow nor the sign-off's routing and
+DRC checks reported. Its figures are not taken as the record, which stays
+r13's. Since c2b2715 the route and ECO stages stop on a route that ends
+with violations, and since cb6ff4f the ECO's fallback keeps the clock
+nets' wires (their spacing rule accounts for most of r15's violations);
+neither has been through a full run.
 
 ![Layout of run r13](doc/images/bfd_final_r13.png)
 
@@ -61,20 +73,26 @@ What changed from r12 to r13:
 - `make signoff` runs the own checks beside the sign-off run, both to the
   end.
 
-What changed after r13 (the first three have not been through a full run; the views ran on r13):
+What changed after r13 (the first three went through r15, which is not
+closed; the last three have not been through a full run):
 
 - Synthesis sorts the design after splitting nets and naming the flops,
-  whose order varied from run to run (fcd97bc).
+  whose order varied from run to run (fcd97bc; r15 gave the 50,092 cells
+  of the sorted trials).
 - Every extraction and SPEF read of the flow first drops the escape from
   the names that repair and the tree give inside the nested ingress
   scopes, which the reader did not find (fc0d0bf; the views did it on r13
   from 3450e71).
 - The ECO stage routes again when the router stops on a pin without an
   access point: the named pins' nets first (9719461), every signal net
-  from its guides after a second stop (5fa3216).
+  from its guides after a second stop (5fa3216). In r15 both happened, and
+  the final route did not converge.
 - The views give each corner's mean clock arrival at the registers, and
   the read-back balances the top both there and at the Liberty midpoint
   (b1c2b46).
+- The route and ECO stages stop when the router's report holds a
+  violation or is missing (c2b2715), and the ECO's fallback leaves the
+  clock nets' wires in place (cb6ff4f).
 
 ## Targets and results
 
@@ -133,24 +151,20 @@ the view scripts of 3450e71 (`runs/r13_release.rst`).
 
 What stays open:
 
-- One uninterrupted `make signoff` from a clean clone: r13's make was
-  started four times. r14, started at abef843, stopped after 161 minutes
-  in the ECO stage: round 1's detailed route ended with DRT-1231 (a pin
-  without an access point, `u_handoff/copy_data[67]/D`, on a net that the
-  repair had not touched). 9719461 frees such a pin's net and routes again
-  (tried with the router stubbed), and r14 was started again from its ECO
-  stage with it: the route stopped on the same pin, routed again after
-  freeing its net, and stopped at the same pass on another pin
-  (`u_counters/limit_count[20]/SE`); a third attempt was past that point
-  without a stop when the work was landed, and the run ends with the
-  session, so r14 has no final database. 5fa3216 routes every signal net again from its guides after
-  a second stop (not yet run). r14's synthesis also gave a netlist that differs from
-  r13's for the same inputs (the same 347,620 lines with nets bound to
-  other ports of the unit modules), so its tree stage came out otherwise:
-  6,068 hold buffers after the tree against r13's 2,756, and -30.0 ps of
-  setup at SS before global route against -18.5 ps. The cause was the
-  order in which synthesis split the nets; fcd97bc sorts the design there,
-  and no full run has been made from it yet.
+- Closure from one uninterrupted `make signoff`: r15 ran uninterrupted to
+  its verdict, but its ECO route ended with 945 router violations (916
+  spacing, 20 shorts, 9 end-of-line; 810 against the M1 and M2 rails, 716
+  of those at the clock tree's BUFx12 buffers under the clock spacing
+  rule) after the fallback routed every net again; no stage stopped on
+  them, and the sign-off's routing check, the deck (on 54
+  of 270 windows) and the LVS trace passed. Whether the 20 shorts exist in
+  the GDS was not checked. The next run needs c2b2715 and cb6ff4f; if the
+  ECO's route still stops on pins without access points, the cause (new
+  hold buffers beside scan flops, whose SI and SE pins lost access) is the
+  next thing to fix. r15's sign-off also failed the record check, since
+  its setup slack and wire length moved beyond 2% of r13's.
+- r14 (runs/r14_uninterrupted_run.rst) stopped in its ECO stage on the
+  first access-point stop, before the handling existed.
 - Setup at SS has 5.9 ps of margin (`hr_valid` to `u_ingress/discarding`)
   and hold at FF 6.3 ps.
 - In the read-back with the chip's registers at the mean clock arrival of
