@@ -185,3 +185,20 @@ The layout picture (``doc/images/bfd_final_r15.png``, drawn by
 (``doc/images/bfd_ir_r15.png``, drawn by ``scripts/ir_map.py`` from the
 sign-off run's drop files) are kept with this record; the README keeps
 r13's, since r15 is not closed.
+
+5 Views, read-back and trials on r15
+------------------------------------
+
+These ran on r15's final database although it is not closed, to see how
+its figures move against r13's; none of them is a hand-off.
+
+- ``make views integration NUM_THREADS=4`` in r15's clone (no earlier
+  stage ran again), 7 min: mean arrival 437.6 ps at SS and 266.0 ps at FF
+  for ``clk`` (r13: 424.3 and 258.1), 160.5 and 96.1 ps for ``hclk``.
+  The read-back meets every port group at SS and FF at both balance
+  points; the closest is ``fb_data[85]`` at SS, 3.1 ps at the mean
+  arrival and 3.8 ps at the Liberty midpoint (r13: -7.7 and 4.4 ps).
+- ``runs/probes/clock_reference.tcl`` on r15's database (r13 Clock
+  Reference): counted from the mean arrival itself, the host outputs have
+  +8.3 ps (``host_data[43]``) and the fallback outputs -1.4 ps
+  (``fb_data[85]``) at SS (r13: -5.8 and -12.5 ps).
