@@ -229,8 +229,9 @@ model tests and `signoff run signoff/bfd.toml --only
 lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check. On a clean clone with an empty HOME and an empty build folder it
-passed in 10 min 51 s at 32dcf24, 8 min 57 s at 334c2e0 and 9 min 52 s at
-5345341, each time beside a stage of r14. The flow stages are make targets:
+passed in 9 min 52 s at 5345341 (beside a stage of r14), 12 min 10 s at
+be81d33 (on five cores beside r15) and 9 min 40 s at c2b2715. The flow
+stages are make targets:
 
 | Target | Result |
 |---|---|
@@ -239,8 +240,8 @@ passed in 10 min 51 s at 32dcf24, 8 min 57 s at 334c2e0 and 9 min 52 s at
 | `make gpl` | `build/bfd/3_1_gpl.odb`, global placement with stitched scan chains |
 | `make place` | `build/bfd/3_2_place.odb`, electrical repair and detailed placement |
 | `make place-report` | timing, congestion and the layout picture in `build/bfd/reports/` |
-| `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends by clock arrival), then repair at SS and FF in a second session; global route with repair; detailed route |
-| `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route of the nets it touched |
+| `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends by clock arrival), then repair at SS and FF in a second session; global route with repair; detailed route, which fails the stage if the router leaves a violation |
+| `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route of the nets it touched; the route fails the stage if it leaves a violation |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
 | `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, each corner's mean clock arrival, netlist, SPEF, SDC per mode, GDS |
 | `make integration` | the views read back in a four-instance top at SS and FF, with the top's registers at the views' mean clock arrival and at the Liberty midpoint (`build/bfd/integration/`) |
@@ -258,8 +259,8 @@ count. Synthesis sorts the design after splitting nets and naming the
 flops, since their creation order varied from run to run: r14's synthesis
 of r13's inputs gave the same cells with nets bound to other ports of the
 unit modules, and its tree stage then came out otherwise. With the sort
-(fcd97bc), three runs gave one netlist byte for byte; no full run has been
-made from it yet. r13's tree stage, run twice on the same placed database,
+(fcd97bc), three runs gave one netlist byte for byte, and r15 gave the
+same 50,092 cells. r13's tree stage, run twice on the same placed database,
 gave the same figures but not the same database.
 
 ## Repository
