@@ -202,3 +202,13 @@ its figures move against r13's; none of them is a hand-off.
   Reference): counted from the mean arrival itself, the host outputs have
   +8.3 ps (``host_data[43]``) and the fallback outputs -1.4 ps
   (``fb_data[85]``) at SS (r13: -5.8 and -12.5 ps).
+- A trial of cb6ff4f's fallback on r15's clean routed database
+  (``5_2_route.odb``, before the ECO): every signal net's wires removed,
+  57,962 of them, the 950 clock nets kept, then ``detailed_route`` from the
+  guides with 8 threads, started at 12:43. Its first pass ended at 9,791
+  violations (the route stage's at 9,297), and at 13:33 its second pass
+  was half through at 6,794, where the route stage ended that pass at 561.
+  The trial had not ended when the work was landed, and it ends with the
+  session, so whether this fallback converges is not known. Keeping the
+  clock wiring did not by itself make the route from guides behave like
+  the route stage's.
