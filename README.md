@@ -158,10 +158,13 @@ What stays open:
   rule) after the fallback routed every net again; no stage stopped on
   them, and the sign-off's routing check, the deck (on 54
   of 270 windows) and the LVS trace passed. Whether the 20 shorts exist in
-  the GDS was not checked. The next run needs c2b2715 and cb6ff4f; if the
-  ECO's route still stops on pins without access points, the cause (new
-  hold buffers beside scan flops, whose SI and SE pins lost access) is the
-  next thing to fix. r15's sign-off also failed the record check, since
+  the GDS was not checked. The next run needs c2b2715 and cb6ff4f. A
+  trial of cb6ff4f's fallback on r15's routed database was still in its
+  second pass at landing, far behind the route stage's pace (6,794
+  violations half way where the route stage ended that pass at 561), so
+  the access-point stops themselves are the cause to remove: scan SI and
+  SE pins of flops that the ECO did not move, with no new cell abutting
+  them, lost their access in the ECO's route; why was not found. r15's sign-off also failed the record check, since
   its setup slack and wire length moved beyond 2% of r13's.
 - r14 (runs/r14_uninterrupted_run.rst) stopped in its ECO stage on the
   first access-point stop, before the handling existed.
@@ -230,7 +233,8 @@ lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check. On a clean clone with an empty HOME and an empty build folder it
 passed in 9 min 52 s at 5345341 (beside a stage of r14), 12 min 10 s at
-be81d33 (on five cores beside r15) and 9 min 40 s at c2b2715. The flow
+be81d33 (on five cores beside r15), 9 min 40 s at c2b2715 and 9 min 5 s
+at 24d62d1. The flow
 stages are make targets:
 
 | Target | Result |
