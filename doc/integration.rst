@@ -189,8 +189,8 @@ write data into the macro at FF (``ahb_hwdata[20]``, 22.9 ps of hold). At
 the mean arrival the host and fallback outputs miss setup at SS by 0.8 and
 7.7 ps. The macro's own sign-off of r13 meets every port with at least
 17.9 ps of output setup at SS (``fb_data[89]``, from ``u_handoff/fb_read``)
-and 60.2 ps of output hold at FF. The reason, read from r13's reports
-(``runs/r13_clock_reference.rst``): sign-off counts an output budget from
+and 60.2 ps of output hold at FF. Most of the difference, read from r13's
+reports (``runs/r13_clock_reference.rst``): sign-off counts an output budget from
 one reference register near the mean arrival, taken at its late clock
 arrival, which for ``fb_data[89]`` at SS lies 30.3 ps after the mean; the
 read-back counts from the mean itself. Launch and capture share only the
