@@ -206,9 +206,8 @@ its figures move against r13's; none of them is a hand-off.
   (``5_2_route.odb``, before the ECO): every signal net's wires removed,
   57,962 of them, the 950 clock nets kept, then ``detailed_route`` from the
   guides with 8 threads, started at 12:43. Its first pass ended at 9,791
-  violations (the route stage's at 9,297), and at 13:33 its second pass
-  was half through at 6,794, where the route stage ended that pass at 561.
-  The trial had not ended when the work was landed, and it ends with the
-  session, so whether this fallback converges is not known. Keeping the
-  clock wiring did not by itself make the route from guides behave like
-  the route stage's.
+  violations (the route stage's at 9,297) and its second, at 13:50, at 854
+  (the route stage's at 561; r15's ECO fallback, with the clock nets
+  freed, at 1,477 before it stood at 945). The trial had not ended when
+  the work was landed, and it ends with the session, so whether this
+  fallback converges is not known.

@@ -159,10 +159,10 @@ What stays open:
   them, and the sign-off's routing check, the deck (on 54
   of 270 windows) and the LVS trace passed. Whether the 20 shorts exist in
   the GDS was not checked. The next run needs c2b2715 and cb6ff4f. A
-  trial of cb6ff4f's fallback on r15's routed database was still in its
-  second pass at landing, far behind the route stage's pace (6,794
-  violations half way where the route stage ended that pass at 561), so
-  the access-point stops themselves are the cause to remove: scan SI and
+  trial of cb6ff4f's fallback on r15's routed database had not ended at
+  landing (854 violations after its second pass, where the route stage
+  had 561 and r15's ECO fallback 1,477), so the access-point stops
+  themselves are the cause to remove: scan SI and
   SE pins of flops that the ECO did not move, with no new cell abutting
   them, lost their access in the ECO's route; why was not found. r15's sign-off also failed the record check, since
   its setup slack and wire length moved beyond 2% of r13's.
