@@ -88,21 +88,23 @@ proc slew_drivers {} {
 # -----------------------------------------------------------------------------
 
 # The detailed route of an ECO can stop with DRT-1231, a pin without an
-# access point, on a net that the repair did not touch: r14's first round
-# stopped so on u_handoff/copy_data[67]/D in its second pass. After the
-# first such stop the net of each pin that the router names loses its
-# wires, keeping its guides, and the route runs again; r14's route then
-# stopped in the same pass on u_counters/limit_count[20]/SE. After a
-# second stop every signal net (clock nets aside) loses its wires, keeping its guides, and
-# the design is routed again from them (the sign-off command's closing
-# notes report 20 minutes for that on a block, with slack within 7 ps).
-# In r15 that route did not converge: it stood at 945 violations from its
-# fifth pass to its 64th, 597 of them on clock nets and 810 against the
-# rails on M1 and M2. A route that ends with violations now stops the
-# stage (require_clean_route). A third stop ends the stage too.
-set access_retries 2
+# access point, on a net that the repair did not touch. r14's and r15's
+# incremental routes (the touched nets freed, every other net keeping its
+# wires) stopped so in their third pass (r15: three scan SI pins, then an SE pin;
+# three of the four flops sit at x = 128.25 um, a global-route cell
+# boundary, 225 cells of 0.57 um); freeing
+# the named pins' nets and routing again stopped on another pin in both
+# runs. The flow is repeatable at a fixed thread count, so that route would
+# stop again. The ECO therefore frees every signal net, keeps the clock
+# nets' wires, and routes the design from the global route's guides, as
+# the route stage does (which has not stopped on DRT-1231 in any run). If
+# that route names pins without access points, the nets among them that
+# still have wires (clock nets) are freed and the route runs once more; a
+# second stop, or a named pin whose net has no wires, ends the stage.
+# A route that ends with violations stops the stage (require_clean_route).
+set access_retries 1
 
-proc free_pin_net {pin} {
+proc pin_net {pin} {
     set block [ord::get_db_block]
     set split [string last / $pin]
     set inst_name [string range $pin 0 [expr {$split - 1}]]
@@ -118,19 +120,31 @@ proc free_pin_net {pin} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "DRT-1231 names pin $pin, which has no net"
     }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    return [$iterm getNet]
+}
+
+# Frees the wired nets of the named pins; returns how many it freed
+proc free_pin_nets {pins} {
+    set freed 0
+    foreach pin [lsort -unique $pins] {
+        set net [pin_net $pin]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr freed
+            puts "pin $pin without access: net [$net getName] routed again"
+        } else {
+            puts "pin $pin without access: net [$net getName] has no wires to free"
+        }
     }
-    puts "pin $pin without access: net [$net getName] routed again"
+    return $freed
 }
 
 # Clock nets keep their wires: the repair leaves them alone (a clock net
-# that it does change is freed with the touched nets). In r15, where this
-# freed them too, the route could not clear 945 violations: 810 lay
-# against the M1 and M2 rails, 716 of them at the tree's BUFx12 buffers,
-# on clock nets under the tree's double-spacing rule.
+# that it does change is freed with the touched nets). In r15, where the
+# fallback freed them too, the route could not clear 945 violations: 810
+# lay against the M1 and M2 rails, 716 of them at the tree's BUFx12
+# buffers, on clock nets under the tree's double-spacing rule.
 proc free_all_nets {} {
     set freed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -141,7 +155,7 @@ proc free_all_nets {} {
             incr freed
         }
     }
-    puts "pins without access again: $freed signal nets routed again from their guides, clock nets kept"
+    puts "signal nets routed again from their guides: $freed, clock nets kept"
 }
 
 proc route_touched {} {
@@ -151,6 +165,7 @@ proc route_touched {} {
     }
     set drc_report $::report_dir/eco_drc.rpt
     set command [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1]
+    free_all_nets
     for {set attempt 0} {1} {incr attempt} {
         set log ""
         file delete $drc_report
@@ -161,12 +176,8 @@ proc route_touched {} {
         if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $::access_retries} {
             error $message
         }
-        if {$attempt == 0} {
-            foreach pin [lsort -unique $pins] {
-                free_pin_net $pin
-            }
-        } else {
-            free_all_nets
+        if {[free_pin_nets $pins] == 0} {
+            error "DRT-1231 on pins whose nets have no wires to free: the route would stop again"
         }
     }
     if {![design_is_routed]} {
