@@ -628,16 +628,18 @@ the rotator wiring.
 A_cells is the cell area of the synthesized netlist. The seven macros give
 A_macros = 3 x 16.72 x 84 + 4 x 8.36 x 33.6 = 4,213 + 1,124 = 5,337 um2.
 The flat synthesis of section 11, with the reset registers gated (section
-6), gives A_cells = 5,713 um2, so A_core is 24,022 um2. H rounds up to a
-whole row and W to a whole site, and a margin of 1.08 um on each side gives
-the die. The table below gives the outline of record, from the floorplan of
-r13 (r12: A_cells 5,910 um2, die 177.012 x 142.020 um, 25,139 um2).
+6) and the sorted netlist, gives A_cells = 5,672.8 um2, so A_core is
+23,934 um2. H rounds up to a whole row and W to a whole site, and a margin
+of 1.08 um on each side gives the die. The table below gives the outline of
+record, from the floorplan of r16, the closing run (r13: A_cells 5,713
+um2, die 175.662 x 140.940 um, 24,758 um2; r12: A_cells 5,910 um2, die
+177.012 x 142.020 um, 25,139 um2).
 
 ============ ===================== ==================
 Item         Size (um)             Area (um2)
 ============ ===================== ==================
-Core         173.502 x 138.780     24,079
-Die          175.662 x 140.940     24,758
+Core         173.178 x 138.510     23,987
+Die          175.338 x 140.670     24,665
 ============ ===================== ==================
 
 The die stays within the goal of 29,000 um2, which was set at RTL freeze

@@ -34,6 +34,8 @@ r13 2026-12-26 6bbd010 64        sign-off     +5.9      0.0        +6.3 FF  0   
 r14 2026-12-26 abef843 64        global route +0.5      0.0        +7.4 FF  0         0       56,870, 51%
 r15 2026-12-26 fde190a 64        global route +1.9      0.0        +9.7 FF  0         0       58,079, 51%
 r15 2026-12-26 fde190a 64        sign-off     +30.7     0.0        +3.1 FF  0         see r15 58,443, 51%
+r16 2026-12-26 9e8a29b 64        global route +5.2      0.0        +9.7 FF  0         0       57,661, 51%
+r16 2026-12-26 9e8a29b 64        sign-off     +19.6     0.0        +1.5 FF  0         0       57,788, 51%
 === ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
@@ -60,7 +62,9 @@ release from it. r14 Attempt at One Uninterrupted Closing Run stopped in
 its ECO stage and found that synthesis did not repeat. r15 Closing Run:
 One Uninterrupted make signoff ran to its verdict, with an ECO route that
 ended with violations, and r13 Clock Reference: Mean Arrival, Driving Cell
-and Reference Register explains two of Release 1.0's figures.
+and Reference Register explains two of Release 1.0's figures. r16 Closing
+Run: SIGNOFF PASS from One Uninterrupted make signoff closes the design
+and renews the record.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

@@ -11,46 +11,41 @@ clock `hclk` (`ahb_clk`) at 250 MHz. The macro holds seven memories: two
 channel banks and the handoff buffer (`fakeram_256x128`), and the decision
 and history working memories (`fakeregfile_128x64`).
 
-Release 1.0 is the closing run r13. `signoff run signoff/bfd.toml
---release` on its build folder reads `SIGNOFF PASS` (29 checks passed, 5
-not applicable, `signoff/pending` empty), every check of the project's own
-passes on it, the idle ratio among them (11.84%), and its hand-off views
-were built and read back in a four-instance top (`doc/integration.rst`,
-`runs/r13_release.rst`). r13 went through `make signoff` in a clean clone
-with an empty build folder and no stage run by hand, but that make was
-started four times, each time on a later commit after a fix, and ran again
-only the stages whose inputs had changed (`runs/r13_second_closing_run.rst`);
-its own sign-off run read `SIGNOFF FAIL` on r12's stale rows in
-`signoff/pending` and on the record check against r12's figures, and the
-pass above comes from later runs of the sign-off command on the same build
-folder.
+The closing run is r16 (`runs/r16_closing_run.rst`): one `make signoff
+NUM_THREADS=10` in a clean clone of 9e8a29b with an empty build folder, an
+empty HOME and a bare environment, run from synthesis to its verdict in
+241 minutes with no restart and no stage run by hand. Its sign-off reads
+`SIGNOFF PASS bfd: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults` (the lock compare needs the shared lock, which a
+clone does not hold), the project's own checks pass on its final netlist
+and database, and the router's reports of its route and ECO stages are
+empty. `runs/signoff.csv` was renewed from r16 by `signoff run
+signoff/bfd.toml --record` on its build folder. The figures below are
+r16's unless a row says otherwise.
 
-One uninterrupted `make signoff` from a clean clone with an empty build
-folder (r15, at fde190a, `runs/r15_closing_run.rst`) ran from synthesis
-to its verdict in 264 minutes with no restart and no stage run by hand.
-Its sign-off read `SIGNOFF FAIL` on the record check alone (setup slack
-+30.7 ps against r13's +5.9 ps, wire length 2.1% longer); every other
-check passed, and so did the own checks. r15 is nevertheless not closed:
-the detailed route of its ECO stage, after two stops on pins without an
-access point, routed every net again and ended at 945 violations, 20 of
-them shorts, which neither the flow nor the sign-off's routing and
-DRC checks reported. Its figures are not taken as the record, which stays
-r13's. Since c2b2715 the route and ECO stages stop on a route that ends
-with violations, and since cb6ff4f the ECO's fallback keeps the clock
-nets' wires (their spacing rule accounts for most of r15's violations);
-neither has been through a full run.
+Release 1.0 is the earlier closing run r13, whose hand-off views were
+built and read back in a four-instance top (`doc/integration.rst`,
+`runs/r13_release.rst`); r13's make was started four times on later
+commits (`runs/r13_second_closing_run.rst`). r16 is not made a release:
+in the read-back of its views in the four-instance top, the fallback
+outputs miss setup at SS by 7.5 ps with the top's registers at the mean
+clock arrival and by 8.5 ps at the Liberty midpoint (`fb_data[1]`; r13:
+-7.7 and +4.4 ps), which the sign-off, counting from a late reference
+register, does not show. r15 (`runs/r15_closing_run.rst`), the first
+uninterrupted run, is not closed: its ECO route ended at 945 router
+violations that no stage rejected.
 
-![Layout of run r13](doc/images/bfd_final_r13.png)
+![Layout of run r16](doc/images/bfd_final_r16.png)
 
-The picture shows the GDS of r13 on M3 to M7 (175.7 x 140.9 um), drawn by
+The picture shows the GDS of r16 on M3 to M7 (175.3 x 140.7 um), drawn by
 `flow/gds_image.py` in the GDS stage: the channel banks at the west with
 the initial-syndrome rows above and below them, the decode band in the
 middle, the working memories at the band's north and south edges and the
-handoff buffer at the east. Below it, r13's static drop (VDD left, VSS
+handoff buffer at the east. Below it, r16's static drop (VDD left, VSS
 right; blue none to red 3%), drawn by `scripts/ir_map.py` from the drop
-files of r13's sign-off run.
+files of the make's sign-off run.
 
-![Static drop of run r13](doc/images/bfd_ir_r13.png)
+![Static drop of run r16](doc/images/bfd_ir_r16.png)
 
 What changed from r12 to r13:
 
@@ -73,74 +68,73 @@ What changed from r12 to r13:
 - `make signoff` runs the own checks beside the sign-off run, both to the
   end.
 
-What changed after r13 (the first three went through r15, which is not
-closed; the last three have not been through a full run):
+What changed after r13 (all of it went through r16):
 
 - Synthesis sorts the design after splitting nets and naming the flops,
-  whose order varied from run to run (fcd97bc; r15 gave the 50,092 cells
-  of the sorted trials).
+  whose order varied from run to run (fcd97bc; r15 and r16 gave one
+  netlist, 50,092 cells).
 - Every extraction and SPEF read of the flow first drops the escape from
   the names that repair and the tree give inside the nested ingress
   scopes, which the reader did not find (fc0d0bf; the views did it on r13
   from 3450e71).
-- The ECO stage routes again when the router stops on a pin without an
-  access point: the named pins' nets first (9719461), every signal net
-  from its guides after a second stop (5fa3216). In r15 both happened, and
-  the final route did not converge.
 - The views give each corner's mean clock arrival at the registers, and
   the read-back balances the top both there and at the Liberty midpoint
   (b1c2b46).
 - The route and ECO stages stop when the router's report holds a
-  violation or is missing (c2b2715), and the ECO's fallback leaves the
-  clock nets' wires in place (cb6ff4f).
+  violation or is missing (c2b2715).
+- The ECO routes every signal net again from the global route's guides,
+  keeping the clock nets' wires (cb6ff4f, 9e8a29b). r14's and r15's
+  routes of only the touched nets stopped on pins without an access
+  point (DRT-1231) in their third pass, and in r15 the fallback that freed
+  the clock nets too ended at 945 violations. In r16 the route from the
+  guides reached 0 violations in five passes and 80 minutes.
 
 ## Targets and results
 
-Every figure below comes from r13 (`runs/r13_second_closing_run.rst`):
-synthesis to placement by the flow of 1bc2745, the tree stage by eb20168's
-flow (run again under 6bbd010 with the same figures), global route onward
-by 6bbd010's, its sign-off run from `make signoff` (the same figures in
-the release run), the project's own scripts run by `make signoff` on its
-final netlist, and the views and read-back by the view scripts of 3450e71
-(`runs/r13_release.rst`).
+Every figure below comes from r16 (`runs/r16_closing_run.rst`), made by
+the flow of 9e8a29b through one `make signoff`: the sign-off figures from
+the make's sign-off run (the `--record` run read the same), the project's
+own checks from the same make on the final netlist. The views rows
+come from `make views integration` on r16 and, for Release 1.0, on r13.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, func | 889 ps at SS, TT, FF | +5.9 / +137.0 / +184.7 ps (SS: `hr_valid` to `u_ingress/discarding`); port outputs +17.9 ps at SS | r13 |
-| Hold, func and shift | 0 at SS, TT, FF | +21.2 / +10.9 / +6.3 ps | r13 |
-| Setup, shift | at every corner | +673.2 ps or more | r13 |
-| Port-register skew | within 44.45 ps of the mean arrival | 24.0 ps at SS, 17.2 at TT, 13.1 at FF, 0 of 438 over (r12: 62.3 ps on 2 of 440) | r13 |
-| Clock slew | at most 60 ps at TT | 44.1 ps (r12: 21.2 ps) | r13 |
-| Electrical | slew, capacitance, fan-out | no pin over; worst slew 304 ps at SS (limit 320) on a clock gate's test enable (r12: 339.7 ps on 38 pins) | r13 |
-| Router violations | none | 0 (detailed route 9,982 / 637 / 277 / 2 / 0; ECO rounds to 0) | r13 |
-| DRC, kit deck | no class beyond a stock block's | pass, 258 rules run | r13 |
-| LVS trace, routing | clean | pass | r13 |
-| IR drop | at most 3% per rail | 2.34% on VDD (at the ingress branch gate), 2.76% on VSS (19.4 mV, at a memory clock buffer of `u_his0`) | r13 |
-| Power | reported | 73.7 mW on the workload at TT | r13 |
-| Idle power | at most 15% of the workload's | 11.84% of the standard-cell power (1.719 mW idle, 14.513 mW on the workload, at TT; r12: 16.85%) | r13 |
-| Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes | r13 |
-| Flip latency | at most 4 cycles | 4, measured at the ports | r13 |
-| Die area | at most 29,000 um2 | 175.662 x 140.940 um, 24,758 um2; core 173.502 x 138.780 um; utilization 50.9% | r13 |
-| Cells | reported | 50,103 synthesized (r12: 51,874), 57,901 at sign-off (60,407), 6,814 um2 of cells (7,106) | r13 |
-| SLVT share | at most 28% of cells | 50 cells (0.09%) | r13 |
-| Bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 16 of 16 items; 99.87% lines, 99.50% branches; 27 of 30, 17 of 20 | r13 |
-| Gate level | pass | gatesim, equiv, rtl, structure, crossings pass | r13 |
-| Scan | every chain shifts | 8 chains (792 to 793 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset | r13 |
-| Hand-off views | LEF, Liberty SS and FF, netlist, SPEF, SDC, GDS, read back in a four-instance top | built; port groups meet at SS and FF with the top balanced at the Liberty midpoint (worst setup 4.4 ps, `fb_data[89]` at SS; worst hold 22.9 ps, AHB at FF); balanced at the mean arrival, host and fallback outputs -0.8 and -7.7 ps at SS | r13 |
+| Setup, func | 889 ps at SS, TT, FF | +28.7 / +139.8 / +189.3 ps (SS: `u_ingress/beat_valid` to `u_ingress/u_rom/shift[18]`); port outputs +19.6 / +123.3 / +181.1 ps (`u_handoff/fb_read` to `fb_data[1]` at SS) | r16 |
+| Hold, func and shift | 0 at SS, TT, FF | +18.9 / +11.5 / +1.5 ps (FF: `u_handoff/copy_data[123]` to `u_hb/u_ram/wd_in[123]`) | r16 |
+| Setup, shift | at every corner | +694.3 ps or more | r16 |
+| Port-register skew | within 44.45 ps of the mean arrival | 26.3 ps at SS, 18.8 at TT, 14.6 at FF, 0 of 440 over | r16 |
+| Clock slew | at most 60 ps at TT | 37.9 ps, 0 of 5,941 pins over | r16 |
+| Electrical | slew, capacitance, fan-out | no pin over; worst slew 312.2 ps at SS (limit 320) on the test enable of `u_gate_decode/u_icg`; worst capacitance 14.2 of 23.04 fF | r16 |
+| Router violations | none | 0 (route 9,585 / 644 / 291 / 4 / 1 / 1 / 0; ECO route 10,044 / 911 / 642 / 5 / 0) | r16 |
+| Routing, sign-off | no violation, short or open | 0, 0 and 0 of 58,626 signal nets; 361,339 um of wire | r16 |
+| DRC, kit deck | no class beyond a stock block's | pass, 258 rules on 54 of 270 windows, 0 judged markers | r16 |
+| LVS trace | clean | pass | r16 |
+| IR drop | at most 3% per rail | 2.52% on VDD (17.6 mV), 2.60% on VSS (18.2 mV, at a memory clock buffer of `u_his0`) | r16 |
+| Power | reported | 73.76 mW on the workload at TT | r16 |
+| Idle power | at most 15% of the workload's | 12.49% of the standard-cell power | r16 |
+| Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes | r16 |
+| Flip latency | at most 4 cycles | 4, measured at the ports | r16 |
+| Die area | at most 29,000 um2 | 175.338 x 140.670 um, 24,665 um2; core 23,987 um2; utilization 51% | r16 |
+| Cells | reported | 50,092 synthesized (50,085 by the sign-off's count), 57,788 at sign-off, 6,773.3 um2 of cells | r16 |
+| SLVT share | at most 28% of cells | 54 cells (0.09%) | r16 |
+| Bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 16 of 16 items; 99.87% lines, 99.50% branches; 27 of 30, 17 of 20 | r16 |
+| Gate level | pass | gatesim, equiv, rtl, structure, crossings pass | r16 |
+| Scan | every chain shifts | 8 chains (792 to 793 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset | r16 |
+| Hand-off views, r16 | read back in a four-instance top | built; every port group meets at FF, and at SS all but the fallback outputs, which miss setup by 7.5 ps at the mean arrival and 8.5 ps at the Liberty midpoint (`fb_data[1]`) | r16 |
+| Hand-off views, Release 1.0 | LEF, Liberty SS and FF, netlist, SPEF, SDC, GDS, read back in a four-instance top | built on r13; port groups meet at SS and FF with the top balanced at the Liberty midpoint (worst setup 4.4 ps, `fb_data[89]` at SS); balanced at the mean arrival, host and fallback outputs -0.8 and -7.7 ps at SS | r13 |
 
-Stage times of r13 with 10 threads: synthesis 77 s, floorplan 21 s,
-global placement 623 s (beside trials), placement 132 s, clock trees
-668 s, global route 691 s, detailed route 3,355 s, ECO 7,274 s (two
-rounds), final 592 s, GDS 38 s; views 214 s, Liberty SS 60 s and FF 72 s
-with 4 threads.
+Stage times of r16 with 10 threads: synthesis 69 s, floorplan 18 s,
+global placement 252 s, placement 109 s, clock trees 755 s, global route
+875 s, detailed route 3,642 s, ECO 6,132 s (one round), final 591 s, GDS
+43 s; the sign-off run beside the own checks took about 32 minutes.
 
 ## Release 1.0
 
 Release 1.0 is r13's final database, made by the flow of 6bbd010, with
-its documents in this repository; the README's figures come from r13 as
-the table says. The flow changes made after r13 (listed at the top) are
-in the repository and have not been through a full run, so `make` from
-this commit does not rebuild r13 byte for byte.
+its documents in this repository; r13's figures are in
+`runs/r13_second_closing_run.rst` and `runs/r13_release.rst`, while the
+table above gives r16's. The flow changes made after r13 (listed at the
+top) went through r16, so `make` from this commit does not rebuild r13.
 Verdict: `signoff run signoff/bfd.toml --release` on r13's build folder,
 from the configuration of abef843, `SIGNOFF PASS bfd: 29 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults`, with every figure
@@ -151,47 +145,48 @@ the view scripts of 3450e71 (`runs/r13_release.rst`).
 
 What stays open:
 
-- Closure from one uninterrupted `make signoff`: r15 ran uninterrupted to
-  its verdict, but its ECO route ended with 945 router violations (916
-  spacing, 20 shorts, 9 end-of-line; 810 against the M1 and M2 rails, 716
-  of those at the clock tree's BUFx12 buffers under the clock spacing
-  rule) after the fallback routed every net again; no stage stopped on
-  them, and the sign-off's routing check, the deck (on 54
-  of 270 windows) and the LVS trace passed. Whether the 20 shorts exist in
-  the GDS was not checked. The next run needs c2b2715 and cb6ff4f. A
-  trial of cb6ff4f's fallback on r15's routed database had not ended at
-  landing (854 violations after its second pass, where the route stage
-  had 561 and r15's ECO fallback 1,477), so the access-point stops
-  themselves are the cause to remove: scan SI and
-  SE pins of flops that the ECO did not move, with no new cell abutting
-  them, lost their access in the ECO's route; why was not found. r15's sign-off also failed the record check, since
-  its setup slack and wire length moved beyond 2% of r13's.
-- r14 (runs/r14_uninterrupted_run.rst) stopped in its ECO stage on the
-  first access-point stop, before the handling existed.
-- Setup at SS has 5.9 ps of margin (`hr_valid` to `u_ingress/discarding`)
-  and hold at FF 6.3 ps.
-- In the read-back with the chip's registers at the mean clock arrival of
-  the macro's registers (the point from which the specification counts the
-  port budgets), the host and fallback outputs miss setup at SS by 0.8 and
-  7.7 ps; at the Liberty midpoint, which the integration notes give the
-  chip, every port group meets (worst 4.4 ps, `fb_data[89]`). Sign-off
-  gives those outputs 17.9 ps or more because it counts an output budget
-  from one reference register taken at its late clock arrival, 30.3 ps
-  after the mean for `fb_data[89]` at SS. Counted from the mean itself in
-  the macro's own timing, r13's host and fallback outputs miss setup at SS
-  by 5.8 and 12.5 ps: the fallback data path runs 375 ps from its register
-  (`u_handoff/fb_read` through a fan-out of 31 to the output buffer) against
-  the specification's estimate of 150 ps (`runs/r13_clock_reference.rst`).
-- The cells and nets that repair and the tree add inside the ingress unit's
-  nested synthesis scopes carry an escaped divider in their names, which
-  the timer's SPEF reader drops: r13's ECO and final stages timed 775
-  drivers without parasitics, and its model sessions 1,005 until the views
-  renamed them (then 5). Sign-off extracts its own and is not affected.
-  Since fc0d0bf every extraction and SPEF read of the flow drops the escape
-  from those names first (on r13's ECO database: 5 drivers without
-  parasitics, and the flow's timer read +4.7 ps of setup and +6.3 ps of
-  hold against sign-off's +5.9 and +6.3); no full run has been made with
-  it. r13's SPEF view holds the escaped names as its netlist does.
+- Hold at FF has 1.5 ps of margin in r16 (`u_handoff/copy_data[123]` to
+  the handoff buffer's write data pin). The ECO repairs hold to a 6 ps
+  margin on parasitics extracted before its own route, and its check after
+  that route asks only for 1 ps, so the route's changes ate 4.5 ps. The
+  sign-off command's closing notes suggest 4 to 6 ps inside a block for
+  flat timing at a top. Not changed.
+- Worst slew 312.2 ps at SS (limit 320) on the test enable of
+  `u_gate_decode/u_icg`, close to the limit (r15: 308.5 ps on
+  `u_gate_handoff/u_icg`).
+- The flow does not repeat exactly at a fixed thread count: r16 ran r15's
+  inputs through the tree stage, and the floorplan's initial placement
+  parted from r15's in its second iteration, so every later stage
+  differed (the tree stage read -11.5 ps of setup against r15's +3.6 ps).
+  A rerun of `make` from this commit reaches a different database with
+  figures of its own, which the record check holds to the tolerances of
+  `runs/signoff.csv`.
+- The ECO's route from the guides costs 80 minutes, against about 45 for
+  a route of only the touched nets when that route does not stop. The
+  cause of r14's and r15's access-point stops (DRT-1231, in the router's
+  third pass, on pins of nets that kept their wires; three of r15's four
+  flops at x = 128.25 um, a global-route cell boundary) was not found.
+- r15 (`runs/r15_closing_run.rst`) stays a run that ended with 945 router
+  violations, 20 of them shorts, while the sign-off's routing check read 0;
+  whether those shorts exist in r15's GDS was not checked.
+- The fallback outputs: in the read-back of r16's views, `fb_data[1]`
+  misses setup at SS by 7.5 ps with the chip's registers at the mean clock
+  arrival of the macro's registers (the point from which the specification
+  counts the port budgets) and by 8.5 ps at the Liberty midpoint, which
+  the integration notes give the chip; r13 missed by 7.7 ps at the mean
+  and met (+4.4 ps) at the midpoint. Sign-off gives the same output
+  +19.6 ps on r16 because it counts an output budget from one reference
+  register taken at its late clock arrival (30.3 ps after the mean for
+  `fb_data[89]` on r13 at SS, `runs/r13_clock_reference.rst`). The cause
+  is the fallback data path, 375 ps on r13 from its register
+  (`u_handoff/fb_read` through a fan-out of 31 to the output buffer;
+  not measured on r16) against the specification's estimate of 150 ps;
+  the RTL was not changed
+  (for example a head register that the skid buffer shifts into). This is
+  why r16 is not a release.
+- r13's SPEF view holds the escaped names of the nested ingress scopes as
+  its netlist does; since fc0d0bf the flow's own extraction and SPEF reads
+  drop the escape first.
 - The slew that sign-off read on r12's 56-pin select net (339.7 ps, where
   the flow read 109 ps) has no found cause, and the fan-out bound removed
   the net.
@@ -204,8 +199,9 @@ testbench with the flip-latency measurement; flat synthesis named by unit
 with every enabled register gated; the grid for IR; the balanced clock tree
 with memory clock buffers and chain ends by arrival; the flow from
 synthesis to GDS with an ECO stage in rounds and stage stamps by setting;
-the hand-off views and their read-back in a four-instance top
-(`doc/integration.rst`, from r13).
+closure from one uninterrupted `make signoff` to SIGNOFF PASS (r16), with
+the record renewed from it; the hand-off views and their read-back in a
+four-instance top (`doc/integration.rst`, from r13).
 
 ## Documents
 
@@ -245,7 +241,7 @@ stages are make targets:
 | `make place` | `build/bfd/3_2_place.odb`, electrical repair and detailed placement |
 | `make place-report` | timing, congestion and the layout picture in `build/bfd/reports/` |
 | `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends by clock arrival), then repair at SS and FF in a second session; global route with repair; detailed route, which fails the stage if the router leaves a violation |
-| `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route of the nets it touched; the route fails the stage if it leaves a violation |
+| `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route, which routes every signal net again from the global route's guides and keeps the clock nets' wires; the route fails the stage if it leaves a violation |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
 | `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, each corner's mean clock arrival, netlist, SPEF, SDC per mode, GDS |
 | `make integration` | the views read back in a four-instance top at SS and FF, with the top's registers at the views' mean clock arrival and at the Liberty midpoint (`build/bfd/integration/`) |
