@@ -113,7 +113,7 @@ database is in section 5.
 ``make signoff`` ran the sign-off command beside the own checks:
 ``SIGNOFF FAIL bfd (not signed off): 27 passed; failed: record; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults`` (the lock
-compare reads not applicable in a clone without the shared lock). The
+compare reads not applicable in a clone, which holds no lock). The
 record check failed on two of 21 figures against r13's record: setup
 slack 30.7 ps against 5.9 ps (within 17.8 ps allowed) and wire length
 363,118 against 355,688 um (within 7,110 allowed). Every other check

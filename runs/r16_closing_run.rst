@@ -65,7 +65,7 @@ as r13's ECO route cleared its 201 on M1 in its fourth pass.
 ``make signoff`` ran the sign-off command beside the own checks:
 ``SIGNOFF PASS bfd: 28 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults`` (the lock compare reads not applicable in a
-clone without the shared lock). The record check passed 21 of 21 figures
+clone, which holds no lock to compare against). The record check passed 21 of 21 figures
 against r13's record. A second run of the sign-off command on the same
 build folder, from the repository at 9e8a29b with the lock in place,
 ``signoff run signoff/bfd.toml --record``, renewed ``runs/signoff.csv``

@@ -16,8 +16,9 @@ NUM_THREADS=10` in a clean clone of 9e8a29b with an empty build folder, an
 empty HOME and a bare environment, run from synthesis to its verdict in
 241 minutes with no restart and no stage run by hand. Its sign-off reads
 `SIGNOFF PASS bfd: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults` (the lock compare needs the shared lock, which a
-clone does not hold), the project's own checks pass on its final netlist
+rebuilt, levels, faults` (the lock compare reads not applicable in a clone,
+which holds no lock to compare against; the `--record` run below, from a
+checkout that holds it, passed it), the project's own checks pass on its final netlist
 and database, and the router's reports of its route and ECO stages are
 empty. `runs/signoff.csv` was renewed from r16 by `signoff run
 signoff/bfd.toml --record` on its build folder. The figures below are
