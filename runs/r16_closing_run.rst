@@ -192,6 +192,17 @@ and by 8.5 ps at the Liberty midpoint, on ``fb_data[1]`` from
 reference register at its late arrival, gives the same output +19.6 ps.
 The read-back reports and does not fail the make, so ``make integration``
 exited 0. r16's views are therefore not a hand-off: Release 1.0 stays
-r13. The cause found on r13, a fallback data path of 375 ps from
-``u_handoff/fb_read`` against the specification's estimate of 150 ps
-(r13 Clock Reference), was not measured on r16, and the RTL is unchanged.
+r13.
+
+``runs/probes/clock_reference.tcl`` on r16's final database and the
+flow's SPEF (SS, 2 threads, in r16's clone): mean arrival of ``clk`` at
+the registers 471.4 ps with the block SDC's driving cell; counted from the
+mean itself, the host outputs have +8.6 ps (``host_data[57]``) and the
+fallback outputs -11.2 ps (``fb_data[1]``) of setup at SS (r13: -5.8 and
+-12.5 ps; r15: +8.3 and -1.4 ps). The worst fallback path launches from
+``u_handoff/fb_read`` at 500.0 ps, 28.6 ps after the mean, and reaches
+the port 359.6 ps later (the specification's estimate: 150 ps); 107.2 ps
+of that is one BUFx2 on the read's fan-out (``u_handoff/place4762``,
+named by placement's repair) that stayed that small because the block
+SDC, which counts the budget from the late reference register, leaves the
+path +19.6 ps. Neither the flow nor the RTL was changed for it.

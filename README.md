@@ -179,12 +179,17 @@ What stays open:
   +19.6 ps on r16 because it counts an output budget from one reference
   register taken at its late clock arrival (30.3 ps after the mean for
   `fb_data[89]` on r13 at SS, `runs/r13_clock_reference.rst`). The cause
-  is the fallback data path, 375 ps on r13 from its register
-  (`u_handoff/fb_read` through a fan-out of 31 to the output buffer;
-  not measured on r16) against the specification's estimate of 150 ps;
-  the RTL was not changed
-  (for example a head register that the skid buffer shifts into). This is
-  why r16 is not a release.
+  is the fallback data path against the specification's estimate of
+  150 ps: 375 ps on r13 from its register (`u_handoff/fb_read` through a
+  fan-out of 31 to the output buffer), 359.6 ps on r16, 107.2 ps of it
+  in one BUFx2 (`u_handoff/place4762`, named by placement's repair) that
+  stayed that small because the block SDC, which counts the budget from
+  the late reference register, leaves the path positive. Counted from the mean
+  arrival itself in the macro's own timing, r16's fallback outputs miss
+  setup at SS by 11.2 ps and its host outputs meet by 8.6 ps
+  (`runs/r16_closing_run.rst`, section 6). Neither the RTL nor the flow
+  was changed (for example a head register that the skid buffer shifts
+  into). This is why r16 is not a release.
 - r13's SPEF view holds the escaped names of the nested ingress scopes as
   its netlist does; since fc0d0bf the flow's own extraction and SPEF reads
   drop the escape first.
