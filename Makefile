@@ -168,13 +168,14 @@ $(BUILD)/views/bfd_top_%.lib: $(STAMPS)/views_%.sha256
 
 # Hand-off views read back in a four-instance chip top, one corner a
 # session, with the chip's registers balanced at the views' mean arrival
-# (the integration notes' figure) and at the Liberty midpoint
+# (the integration notes' figure) and at the Liberty midpoint. All four
+# read-backs run; the target fails if any of them fails.
 integration: views
 	@mkdir -p $(BUILD)/integration
-	for corner in ss ff; do for balance in mean midpoint; do \
+	status=0; for corner in ss ff; do for balance in mean midpoint; do \
 	    VIEWS=$(BUILD)/views CORNER=$$corner BALANCE=$$balance OUT=$(BUILD)/integration \
-	        $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(BUILD)/integration/read_views_$${corner}_$$balance.log || exit 1; \
-	done; done
+	        $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(BUILD)/integration/read_views_$${corner}_$$balance.log || status=1; \
+	done; done; exit $$status
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -190,8 +190,12 @@ and by 8.5 ps at the Liberty midpoint, on ``fb_data[1]`` from
 ``u_handoff/fb_read``; r13's met at the midpoint (+4.4 ps) and missed by
 7.7 ps at the mean. The sign-off, which counts the output budget from one
 reference register at its late arrival, gives the same output +19.6 ps.
-The read-back reports and does not fail the make, so ``make integration``
-exited 0. r16's views are therefore not a hand-off: Release 1.0 stays
+The read-back then reported this and did not fail the make, so ``make
+integration`` exited 0. It now fails on any port group with negative
+slack, after running all four read-backs: run again on r16's views
+(``make integration NUM_THREADS=4`` in r16's clone with the changed
+``scripts/read_views.tcl`` and ``Makefile``), it failed at SS at both
+balance points and passed at FF, and make exited 2. r16's views are therefore not a hand-off: Release 1.0 stays
 r13.
 
 ``runs/probes/clock_reference.tcl`` on r16's final database and the

@@ -398,4 +398,11 @@ if {![info exists ::env(KEEP_WORK)]} {
 if {$missing} {
     fail "$missing port sets have no timed path"
 }
-puts "read_views: done, [llength $negative] port-group checks with negative slack at $corner, balanced at the $balance"
+# A port group with negative slack in the chip top is a miss of the
+# hand-off, not a figure to read past: r16's fallback outputs missed at SS
+# while the make went on.
+if {[llength $negative]} {
+    puts "read_views: FAIL [llength $negative] port-group checks with negative slack at $corner, balanced at the $balance: [join $negative {, }]"
+    exit 1
+}
+puts "read_views: done, no port-group check with negative slack at $corner, balanced at the $balance"
