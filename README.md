@@ -250,7 +250,7 @@ stages are make targets:
 | `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route, which routes every signal net again from the global route's guides and keeps the clock nets' wires; the route fails the stage if it leaves a violation |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
 | `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, each corner's mean clock arrival, netlist, SPEF, SDC per mode, GDS |
-| `make integration` | the views read back in a four-instance top at SS and FF, with the top's registers at the views' mean clock arrival and at the Liberty midpoint (`build/bfd/integration/`); fails if any read-back has a port group with negative slack (since 9b81716's successor; on r16's views it fails at SS at both balance points) |
+| `make integration` | the views read back in a four-instance top at SS and FF, with the top's registers at the views' mean clock arrival and at the Liberty midpoint (`build/bfd/integration/`); fails if any read-back has a port group with negative slack (since b5b6a51; on r16's views it fails at SS at both balance points, and r13's read-back, with -7.7 ps at SS at the mean arrival, would fail too) |
 | `make signoff` | the project's own checks (log in `build/bfd/logs/own_checks.log`) beside `signoff run signoff/bfd.toml`, both to the end; fails if either fails |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
