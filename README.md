@@ -236,7 +236,7 @@ placement, `signoff run --early` on the placed database and the floorplan
 check. On a clean clone with an empty HOME and an empty build folder it
 passed in 9 min 52 s at 5345341 (beside a stage of r14), 12 min 10 s at
 be81d33 (on five cores beside r15), 9 min 40 s at c2b2715, 9 min 5 s
-at 24d62d1 and 7 min 57 s at 0dbf486. The flow
+at 24d62d1, 7 min 57 s at 0dbf486 and 6 min 31 s at 0694a17. The flow
 stages are make targets:
 
 | Target | Result |
