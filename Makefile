@@ -30,7 +30,7 @@ CONSTRAINTS     := constraints/bfd_func.sdc constraints/bfd_shift.sdc
 SYNTH_INPUTS     := $(RTL) flow/synth.tcl flow/synth_scopes.py
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 GPL_INPUTS       := $(BUILD)/2_floorplan.odb $(CONSTRAINTS) flow/global_place.tcl flow/scan_stitch.tcl
-PLACE_INPUTS     := $(BUILD)/3_1_gpl.odb $(CONSTRAINTS) flow/place.tcl
+PLACE_INPUTS     := $(BUILD)/3_1_gpl.odb $(CONSTRAINTS) flow/place.tcl flow/port_registers.tcl
 REPORT_INPUTS    := $(BUILD)/3_2_place.odb $(CONSTRAINTS) flow/report_place.tcl flow/layout_image.py
 CTS_INPUTS       := $(BUILD)/3_2_place.odb $(CONSTRAINTS) flow/cts.tcl flow/cts_repair.tcl
 GRT_INPUTS       := $(BUILD)/4_cts.odb $(CONSTRAINTS) flow/global_route.tcl
@@ -181,19 +181,26 @@ integration: views
 # Checks
 # -----------------------------------------------------------------------------
 
-# The project's own checks on the final netlist and database, then the
-# sign-off command, whose configuration names the files under build/bfd.
-# Both run side by side to the end whatever the other finds (r12's
-# sign-off run did not start after the idle ratio failed), the own checks'
-# output going to their log, and the target fails if either did.
+# The project's own checks on the final netlist and database, the hand-off
+# views with their read-back in the chip top, and the sign-off command,
+# whose configuration names the files under build/bfd. All three run side
+# by side to the end whatever the others find (r12's sign-off run did not
+# start after the idle ratio failed), the checks and the views writing to
+# their logs, and the target fails if any of them did.
+# The two sub-makes take the layout as built, so that they never check
+# the stage stamps at the same time.
+BUILT      := -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds
 OWN_CHECKS := check-ready-paths check-unit-cells check-scan-shift check-four-state check-cell-share check-idle-ratio
 
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/logs
-	@$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	@$(MAKE) -k own-checks $(BUILT) > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) integration $(BUILT) > $(BUILD)/logs/integration.log 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD); status=$$?; \
 	if wait $$own; then echo "own checks: PASS ($(BUILD)/logs/own_checks.log)"; \
 	else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
+	if wait $$views; then echo "views and read-back: PASS ($(BUILD)/logs/integration.log)"; \
+	else echo "views and read-back: FAIL ($(BUILD)/logs/integration.log)"; status=1; fi; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

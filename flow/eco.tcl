@@ -315,8 +315,8 @@ proc repair_round {drivers setup_before} {
 }
 set ::eco_round_buffers 0
 
-# Rounds go on while the extracted database misses setup, hold (by the
-# margin's first picosecond) or slew, up to eco_rounds. ECO_REPAIR=0
+# Rounds go on while the extracted database misses setup, the hold floor
+# or slew, up to eco_rounds. ECO_REPAIR=0
 # passes a trial route through as it is, since the repair's detailed route
 # would start on that route's violations.
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
@@ -330,7 +330,7 @@ while {$repair} {
     set drivers [slew_drivers]
     puts [format "eco round %d: extracted setup %.1f ps, hold %.1f ps over both modes, %d nets over the slew limit" \
         $round $setup $hold [dict size $drivers]]
-    if {$setup >= 0 && $hold >= 1.0 && [dict size $drivers] == 0} {
+    if {$setup >= 0 && $hold >= $eco_hold_floor && [dict size $drivers] == 0} {
         puts "eco round $round: no miss left"
         break
     }

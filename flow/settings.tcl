@@ -122,6 +122,8 @@ set sync_first_stages   {*/sync_stage1* */reset_stage3*}
 # -----------------------------------------------------------------------------
 
 set place_density       0.60
+# Outputs whose registers are placed by their pins
+set port_register_ports {host_* fb_* hr_ready}
 set signal_layers       {M2 M7}
 set clock_layers        {M4 M7}
 set layer_adjustment    0.25
@@ -145,7 +147,12 @@ set scan_end_offset     10
 set max_fanout          32
 set setup_margin        0
 set hold_margin         10
-set eco_hold_margin     6
+# The ECO repairs hold on parasitics from before its own route, which then
+# took 4.5 ps of the margin in r16 (6 ps repaired, 1.5 ps left at FF). A
+# block keeps 5 ps for flat timing at the chip top, so the rounds go on
+# until the routed database reads that floor.
+set eco_hold_margin     12
+set eco_hold_floor      5.0
 # Rounds of repair, each on parasitics extracted after the previous one's
 # route (r12 ended on -0.25 ps of hold after a single round); each round's
 # route costs about three quarters of an hour (t14)

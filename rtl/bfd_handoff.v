@@ -210,7 +210,8 @@ module bfd_handoff (
     // An inferred clock gate takes its clock ahead of the mean arrival that
     // the port budgets count from, so a ready input on such an enable would
     // lose that lead from its budget. The ready inputs reach only the
-    // count, the valid registers and the read pointers.
+    // count, the valid registers, the read pointers and the data inputs of
+    // the output registers, which have no enable.
     reg [127:0] skid_data;
     reg         skid_last;
     reg [127:0] out_data0;
@@ -281,9 +282,7 @@ module bfd_handoff (
         end
     end
 
-    // Pointers restart with each drain, when the entries are empty. Each
-    // port has its own read pointer, so that each port's multiplexer can be
-    // placed next to its pins.
+    // Pointers restart with each drain, when the entries are empty
     always @(posedge clk) begin
         if (core_reset | write_last) begin
             out_write <= 1'b0;
@@ -309,16 +308,66 @@ module bfd_handoff (
     end
 
     // ========================================================================
-    // Output ports
+    // Output registers
     // ========================================================================
 
-    // Status and last read 0 while valid is 0
-    assign host_data   = host_read ? out_data1 : out_data0;
-    assign host_last   = host_valid & host_head_last;
-    assign host_status = host_valid ? buffer_status : 32'd0;
+    // Every data, last and status output is a register of its own that the
+    // flow places by its pin. Each one loads, in every cycle, the value that
+    // the entries and the read pointer will present next, so the ports show
+    // exactly the beat of the head entry. A hold term would become a clock
+    // gate, and its enable would carry the ready inputs, so the registers
+    // reload instead and the handoff branch gate stops them when idle.
+    wire [127:0] out_data0_next = (load & ~out_write) ? load_data : out_data0;
+    wire [127:0] out_data1_next = (load & out_write) ? load_data : out_data1;
+    wire         out_last0_next = (load & ~out_write) ? load_last : out_last0;
+    wire         out_last1_next = (load & out_write) ? load_last : out_last1;
 
-    assign fb_data   = fb_read ? out_data1 : out_data0;
-    assign fb_last   = fb_valid & fb_head_last;
-    assign fb_status = fb_valid ? buffer_status : 32'd0;
+    wire restart        = core_reset | write_last;
+    wire host_read_next = ~restart & (host_read ^ host_transfer);
+    wire fb_read_next   = ~restart & (fb_read ^ fb_transfer);
+    wire host_valid_next = ~core_reset & ~fallback & (count_next != 2'd0);
+    wire fb_valid_next   = ~core_reset & fallback & (count_next != 2'd0);
+
+    wire [31:0] status_next = core_reset ? 32'd0 : (copy_read & copy_first) ? copy_status : buffer_status;
+
+    reg [127:0] host_data_out;
+    reg         host_last_out;
+    reg [31:0]  host_status_out;
+    reg [127:0] fb_data_out;
+    reg         fb_last_out;
+    reg [31:0]  fb_status_out;
+
+    always @(posedge clk) begin
+        host_data_out <= host_read_next ? out_data1_next : out_data0_next;
+        fb_data_out   <= fb_read_next ? out_data1_next : out_data0_next;
+    end
+
+    // Status and last read 0 while valid is 0
+    always @(posedge clk) begin
+        host_last_out   <= host_valid_next & (host_read_next ? out_last1_next : out_last0_next);
+        host_status_out <= host_valid_next ? status_next : 32'd0;
+        fb_last_out     <= fb_valid_next & (fb_read_next ? out_last1_next : out_last0_next);
+        fb_status_out   <= fb_valid_next ? status_next : 32'd0;
+    end
+
+    assign host_data   = host_data_out;
+    assign host_last   = host_last_out;
+    assign host_status = host_status_out;
+
+    assign fb_data   = fb_data_out;
+    assign fb_last   = fb_last_out;
+    assign fb_status = fb_status_out;
+
+    // The output registers match the entries that they copy
+    always @(posedge clk) begin
+        if (!core_reset) begin
+            assert (!host_valid || host_last == host_head_last);
+            assert (!fb_valid || fb_last == fb_head_last);
+            assert (!host_valid || host_data == (host_read ? out_data1 : out_data0));
+            assert (!fb_valid || fb_data == (fb_read ? out_data1 : out_data0));
+            assert (host_status == (host_valid ? buffer_status : 32'd0));
+            assert (fb_status == (fb_valid ? buffer_status : 32'd0));
+        end
+    end
 
 endmodule
