@@ -334,6 +334,17 @@ earlier beat waits in the skid entry, and it reaches the port one cycle
 later. Three entries are the least that sustain one beat per cycle with the
 ready input held at 1, because the read decision cannot see the port's ready.
 
+Every data, last and status output of both ports is driven straight from an
+output register of its own, which the flow places beside the output's pin.
+In every cycle each port's output registers load what its read pointer and
+the output entries will present in the next cycle: the entry that the next
+pointer selects, taking the beat that loads it in this cycle, with last and
+status gated by the next valid. The ports therefore carry exactly the beats
+of the head entry, and last and status read 0 between transfers. The output
+registers have no enable, because a hold term would become a clock gate
+whose enable carried the ready input. They clock only while the handoff
+branch runs.
+
 The table below lists the drain registers.
 
 ================================ ====== ==========================================
@@ -352,20 +363,19 @@ Register                         Bits   Loaded when
                                         drain starts (cleared)
 ``host_read``, ``fb_read``       1 each a transfer on its port, or a drain starts
                                         (cleared)
+``host_data_out``,               161    every cycle (the port's next head beat,
+``host_last_out``,               each   last and status)
+``host_status_out`` and the
+``fb_*_out`` registers
 ================================ ====== ==========================================
 
-Each port's data is driven from the output entries through a 2:1
-multiplexer selected by the port's own read pointer, which keeps each
-multiplexer next to its port's pins. Last comes from the selected entry.
-Last and status (the codeword's status register) are gated with the port's
-valid register, so both read 0 between transfers.
-
-The ready inputs reach only ``out_count``, the valid registers, the read
-pointers and the buffer's busy flag, and never the enable of a clock gate.
-An inferred gate sits at the top of its own clock subtree, so it takes its
-clock ahead of the mean arrival from which the port budgets count (section
-12.2), and a port path to its enable would lose that lead. Every register
-group of four or more bits is loaded by an enable taken from registers only.
+The ready inputs reach ``out_count``, the valid registers, the read
+pointers, the buffer's busy flag and the data inputs of the output
+registers, and never the enable of a clock gate. An inferred gate sits at
+the top of its own clock subtree, so it takes its clock ahead of the mean
+arrival from which the port budgets count (section 12.2), and a port path
+to its enable would lose that lead. Every register group of four or more
+bits that has an enable is loaded by one taken from registers only.
 
 4.6 Status word
 ---------------
@@ -872,11 +882,19 @@ Ports       Mode  Outside (ps) Period less  Inside (ps)  Estimate (ps)
                                outside (ps)
 =========== ===== ============ ============ ============ =============
 ``hr_*``    func  355          534          507          150
-``host_*``  func  400          489          462          150
-``fb_*``    func  485          404          377          150
+``host_*``  func  400          489          462          100 out, 250 in
+``fb_*``    func  485          404          377          100 out, 250 in
 ``ahb_*``   func  2,000        2,000        1,973
 all         shift 4,000        6,000        5,973
 =========== ===== ============ ============ ============ =============
+
+Each stream output is an output register beside its pin (section 4.5), so
+its estimate is the register's clock-to-output, the port buffer and a few
+micrometres of wire. The ready inputs fan out to the 161 output registers
+of their port and to the valid and count registers. Every port group must
+keep 5% of the period (44 ps) of setup slack at SS, counted from the mean
+arrival, so that the chip top's registers and wires can differ from the
+budget's assumptions by that much.
 
 At every corner the clock of each register on a port path must arrive within
 5% of the period (44 ps) or 30 ps of the mean arrival. This limits how far

@@ -13,7 +13,14 @@ set_parasitic_estimates
 check_macros
 check_supplies 0
 
-global_placement -timing_driven -routability_driven -density $place_density
+# The initial placement runs on one thread. On several it did not repeat:
+# r16 ran r15's netlist and floorplan and parted from it in the second
+# iteration (HPWL 293,329,401 against 293,308,461), and every later stage
+# differed.
+set_thread_count 1
+global_placement -skip_nesterov_place -density $place_density
+set_thread_count $::env(NUM_THREADS)
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
 source flow/scan_stitch.tcl
 

@@ -316,19 +316,23 @@ module bfd_handoff (
     // the entries and the read pointer will present next, so the ports show
     // exactly the beat of the head entry. A hold term would become a clock
     // gate, and its enable would carry the ready inputs, so the registers
-    // reload instead and the handoff branch gate stops them when idle.
-    wire [127:0] out_data0_next = (load & ~out_write) ? load_data : out_data0;
-    wire [127:0] out_data1_next = (load & out_write) ? load_data : out_data1;
-    wire         out_last0_next = (load & ~out_write) ? load_last : out_last0;
-    wire         out_last1_next = (load & out_write) ? load_last : out_last1;
-
-    wire restart        = core_reset | write_last;
-    wire host_read_next = ~restart & (host_read ^ host_transfer);
-    wire fb_read_next   = ~restart & (fb_read ^ fb_transfer);
+    // reload instead and the handoff branch gate stops them when idle. The
+    // next head is the beat that loads this cycle when it goes to the entry
+    // that the next pointer selects, written as such so that the entries
+    // keep their own enables and gates.
+    wire restart         = core_reset | write_last;
+    wire host_read_next  = ~restart & (host_read ^ host_transfer);
+    wire fb_read_next    = ~restart & (fb_read ^ fb_transfer);
     wire host_valid_next = ~core_reset & ~fallback & (count_next != 2'd0);
     wire fb_valid_next   = ~core_reset & fallback & (count_next != 2'd0);
 
-    wire [31:0] status_next = core_reset ? 32'd0 : (copy_read & copy_first) ? copy_status : buffer_status;
+    wire host_takes_load = load & (out_write == host_read_next);
+    wire fb_takes_load   = load & (out_write == fb_read_next);
+
+    wire [127:0] host_head_data = host_read_next ? out_data1 : out_data0;
+    wire [127:0] fb_head_data   = fb_read_next ? out_data1 : out_data0;
+    wire         host_next_last = host_read_next ? out_last1 : out_last0;
+    wire         fb_next_last   = fb_read_next ? out_last1 : out_last0;
 
     reg [127:0] host_data_out;
     reg         host_last_out;
@@ -338,16 +342,18 @@ module bfd_handoff (
     reg [31:0]  fb_status_out;
 
     always @(posedge clk) begin
-        host_data_out <= host_read_next ? out_data1_next : out_data0_next;
-        fb_data_out   <= fb_read_next ? out_data1_next : out_data0_next;
+        host_data_out <= host_takes_load ? load_data : host_head_data;
+        fb_data_out   <= fb_takes_load ? load_data : fb_head_data;
     end
 
-    // Status and last read 0 while valid is 0
+    // Status and last read 0 while valid is 0. The status register changes
+    // only at a copy's first read, when no entry is full and neither valid
+    // can be 1 in the next cycle.
     always @(posedge clk) begin
-        host_last_out   <= host_valid_next & (host_read_next ? out_last1_next : out_last0_next);
-        host_status_out <= host_valid_next ? status_next : 32'd0;
-        fb_last_out     <= fb_valid_next & (fb_read_next ? out_last1_next : out_last0_next);
-        fb_status_out   <= fb_valid_next ? status_next : 32'd0;
+        host_last_out   <= host_valid_next & (host_takes_load ? load_last : host_next_last);
+        host_status_out <= host_valid_next ? buffer_status : 32'd0;
+        fb_last_out     <= fb_valid_next & (fb_takes_load ? load_last : fb_next_last);
+        fb_status_out   <= fb_valid_next ? buffer_status : 32'd0;
     end
 
     assign host_data   = host_data_out;
