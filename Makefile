@@ -190,7 +190,7 @@ integration: views
 # The two sub-makes take the layout as built, so that they never check
 # the stage stamps at the same time.
 BUILT      := -o $(BUILD)/6_final.odb -o $(BUILD)/6_final.gds
-OWN_CHECKS := check-ready-paths check-unit-cells check-scan-shift check-four-state check-cell-share check-idle-ratio
+OWN_CHECKS := check-ready-paths check-unit-cells check-scan-shift check-four-state check-cell-share check-idle-ratio check-port-slack
 
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/logs
@@ -224,6 +224,11 @@ check-cell-share: $(BUILD)/6_final.gds
 
 check-idle-ratio: $(BUILD)/6_final.gds
 	python3 scripts/idle_ratio.py --work $(BUILD)/idle_ratio -D build=$(BUILD)
+
+# Port budgets from the mean clock arrival at SS, on the flow's own SPEF.
+# Sign-off counts the output budgets from one register's late arrival instead.
+check-port-slack: $(BUILD)/6_final.gds
+	$(OPENROAD) scripts/port_slack.tcl
 
 check-floorplan: $(PLACED_DB) $(BUILD)/2_floorplan.odb
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -210,3 +210,23 @@ of that is one BUFx2 on the read's fan-out (``u_handoff/place4762``,
 named by placement's repair) that stayed that small because the block
 SDC, which counts the budget from the late reference register, leaves the
 path +19.6 ps. Neither the flow nor the RTL was changed for it.
+
+``make check-port-slack`` (``scripts/port_slack.tcl``), run on r16's final
+database and the flow's SPEF with ``BUILD`` set to r16's build folder and
+the report written to another folder, sets every port group's delays
+from the mean arrival of its clock (471.4 ps ``clk``, 180.0 ps ``hclk``)
+and fails below 44 ps of setup at SS. On r16 it failed, exit 1 (make
+exited 2):
+
+================================= ======== ========= ========= ==========================================================
+Port group                        Inputs   Outputs   Worst     Worst setup path
+================================= ======== ========= ========= ==========================================================
+hard-read inputs                  +135.5   -         +135.5    ``hr_valid`` to ``u_ingress/discarding``
+``hr_ready``                      -        +65.3     +65.3     ``u_core_reset/reset_port`` to ``hr_ready``
+host outputs and ``host_ready``   +178.8   **+8.6**  **+8.6**  ``u_handoff/host_read`` to ``host_data[57]``
+fallback outputs and ``fb_ready`` +76.9    **-11.2** **-11.2** ``u_handoff/fb_read`` to ``fb_data[1]``
+AHB                               +1,506.9 +1,356.4  +1,356.4  ``u_ahb_regs/phase_word[2]`` to ``ahb_hrdata[7]``
+scan                              +131.5   +160.6    +131.5    ``scan_in[0]`` to ``u_ingress/u_init_syndrome/low_q[326]``
+================================= ======== ========= ========= ==========================================================
+
+The host and fallback outputs are the probe's figures above, to the tenth.

@@ -280,6 +280,6 @@ gave the same figures but not the same database.
 | `sim/` | simulation models of the two memories |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow scripts, one per stage, and the settings |
-| `scripts/` | the project's own checks and reports: floorplan, ready paths, scan shift, four-state, cell share, unit cells, idle ratio, view read-back, drop map, stamps |
+| `scripts/` | the project's own checks and reports: floorplan, ready paths, scan shift, four-state, cell share, unit cells, idle ratio, port slack from the mean clock arrival, view read-back, drop map, stamps |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
