@@ -17,7 +17,7 @@ the plan and the specification, except where a reason is given. Findings R1
 to R10 come from the design review of the architecture plan, and R11 to R14
 from a second reading of the plan. R15 comes from a review of a later change
 to the output drain, which is described in section 3. R16 comes from a
-review of the stream output registers added in 6721fb0. Numbers in
+review of the stream output registers (section 4.5). Numbers in
 parentheses are sections of the specification.
 
 2 Findings
@@ -95,19 +95,19 @@ R15  In r11 the path from ``fb_ready`` to the enable  high     Two output entrie
      missed setup at SS by 5.3 ps. The gate takes its          every enable taken from registers. The hard-read unit, an induction proof on the entry
      clock about 170 ps ahead of the mean arrival              input register loads whenever its port is ready, count and the previous ingress run
      from which the port budget counts.                        so ``hr_valid`` reaches no gate enable (4.5, 6). beside the new one (section 3)
-R16  None found. In 6721fb0 each data, last and       low      No RTL change. Each next-value term matches the  Equivalence test                       passed in simulation at 6721fb0: Icarus seeds 1 and 2 at 60,000 cycles (the test), 3 and 4 at 1,000,000, and Verilator seeds 1 to 20 at 2,000,000 (122,925 codewords, 8,603 resets in mid-drain, 5,108 in mid-copy), no difference. The test fails at cycle 14,307 on a copy whose ``host_read_next`` lacks the restart term. Port timing open.
-     status output became a register loaded with the           update of the register that it copies, reset and ``test_handoff_equivalence.py``, with
-     value that the entries, read pointer and valid            restart included, and the output registers sit   the new and the previous unit side by
-     register give in the next cycle. Stalls with              on the same gated clock, so the ports agree from side, each on its own latch gate and
-     both output entries and the skid entry full,              the first reset edge on. Section 4.5 still       buffer model, every output compared in
-     ready low in the cycle of the last beat, core             describes a 2:1 multiplexer at each port and     every cycle after the first reset
-     resets in mid-drain, mid-copy and at the drain            says that ready reaches only the count, valid    (data where the previous value is
-     start, and a fallback codeword directly after a           registers, pointers and busy flag. Ready now     known), the stream rules of section
-     host codeword and the reverse were traced cycle           also reaches the data inputs of its port's 128   1.1 and every beat's data checked.
-     by cycle and simulated, and no port differed              data registers and the last and status registers Each seed runs 132 directed codewords
-     from the previous unit in any cycle.                      of both ports, so the input budgets of           (48 stalls of 3 to 20 cycles from
-                                                               ``host_ready`` and ``fb_ready`` are open until   beats 0, 1, 2, 30 and the last two, 12
-                                                               the next final netlist.                          ready drops at the last beat, 20
+R16  None found. Each data, last and status output of low      No RTL change for the review. Each next-value    Equivalence test                       passed in simulation. First form of the change: Icarus seeds 1 and 2 at 60,000 cycles (the test), 3 and 4 at 1,000,000, and Verilator seeds 1 to 20 at 2,000,000 (122,925 codewords, 8,603 resets in mid-drain, 5,108 in mid-copy). Final form, in which the entries keep their clock gates and the registers hold the inverse of their ports: the test, and Icarus seeds 3 and 4 at 1,000,000 (6,054 codewords, 410 resets in mid-drain, 265 in mid-copy). No difference in any run. The test fails at cycle 14,307 on a copy whose host_read_next lacks the restart term.
+     both streams became a register loaded with the            term matches the update of the register that it  test_handoff_equivalence.py, with the
+     value that the entries, read pointer and valid            copies, reset and restart included, and the      new and the previous unit side by
+     register give in the next cycle. Stalls with              output registers sit on the same gated clock, so side, each on its own latch gate and
+     both output entries and the skid entry full,              the ports agree from the first reset edge on.    buffer model, every output compared in
+     ready low in the cycle of the last beat, core             Ready now also reaches the data inputs of its    every cycle after the first reset
+     resets in mid-drain, mid-copy and at the drain            port's output registers (4.5), so the input      (data where the previous value is
+     start, and a fallback codeword directly after a           budgets of host_ready and fb_ready are measured  known), the stream rules of section
+     host codeword and the reverse were traced cycle           on the final netlist (12.2).                     1.1 and every beat's data checked.
+     by cycle and simulated, and no port differed                                                               Each seed runs 132 directed codewords
+     from the previous unit in any cycle.                                                                       (48 stalls of 3 to 20 cycles from
+                                                                                                                beats 0, 1, 2, 30 and the last two, 12
+                                                                                                                ready drops at the last beat, 20
                                                                                                                 resets of 1 to 3 cycles each followed
                                                                                                                 by a codeword, 32 port swaps without a
                                                                                                                 gap) and then random ones. Locked

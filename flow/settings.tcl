@@ -123,7 +123,7 @@ set sync_first_stages   {*/sync_stage1* */reset_stage3*}
 
 set place_density       0.60
 # Outputs whose registers are placed by their pins
-set port_register_ports {host_* fb_* hr_ready}
+set port_register_ports {host_data* host_last host_status* fb_data* fb_last fb_status*}
 set signal_layers       {M2 M7}
 set clock_layers        {M4 M7}
 set layer_adjustment    0.25

@@ -334,35 +334,38 @@ module bfd_handoff (
     wire         host_next_last = host_read_next ? out_last1 : out_last0;
     wire         fb_next_last   = fb_read_next ? out_last1 : out_last0;
 
-    reg [127:0] host_data_out;
-    reg         host_last_out;
-    reg [31:0]  host_status_out;
-    reg [127:0] fb_data_out;
-    reg         fb_last_out;
-    reg [31:0]  fb_status_out;
+    // The kit's flops have an inverted output only, so each output register
+    // holds the inverse of its port and the port takes that output with no
+    // inverter between.
+    reg [127:0] host_data_out_n;
+    reg         host_last_out_n;
+    reg [31:0]  host_status_out_n;
+    reg [127:0] fb_data_out_n;
+    reg         fb_last_out_n;
+    reg [31:0]  fb_status_out_n;
 
     always @(posedge clk) begin
-        host_data_out <= host_takes_load ? load_data : host_head_data;
-        fb_data_out   <= fb_takes_load ? load_data : fb_head_data;
+        host_data_out_n <= ~(host_takes_load ? load_data : host_head_data);
+        fb_data_out_n   <= ~(fb_takes_load ? load_data : fb_head_data);
     end
 
     // Status and last read 0 while valid is 0. The status register changes
     // only at a copy's first read, when no entry is full and neither valid
     // can be 1 in the next cycle.
     always @(posedge clk) begin
-        host_last_out   <= host_valid_next & (host_takes_load ? load_last : host_next_last);
-        host_status_out <= host_valid_next ? buffer_status : 32'd0;
-        fb_last_out     <= fb_valid_next & (fb_takes_load ? load_last : fb_next_last);
-        fb_status_out   <= fb_valid_next ? buffer_status : 32'd0;
+        host_last_out_n   <= ~(host_valid_next & (host_takes_load ? load_last : host_next_last));
+        host_status_out_n <= ~(host_valid_next ? buffer_status : 32'd0);
+        fb_last_out_n     <= ~(fb_valid_next & (fb_takes_load ? load_last : fb_next_last));
+        fb_status_out_n   <= ~(fb_valid_next ? buffer_status : 32'd0);
     end
 
-    assign host_data   = host_data_out;
-    assign host_last   = host_last_out;
-    assign host_status = host_status_out;
+    assign host_data   = ~host_data_out_n;
+    assign host_last   = ~host_last_out_n;
+    assign host_status = ~host_status_out_n;
 
-    assign fb_data   = fb_data_out;
-    assign fb_last   = fb_last_out;
-    assign fb_status = fb_status_out;
+    assign fb_data   = ~fb_data_out_n;
+    assign fb_last   = ~fb_last_out_n;
+    assign fb_status = ~fb_status_out_n;
 
     // The output registers match the entries that they copy
     always @(posedge clk) begin
