@@ -166,8 +166,15 @@ set west_pins [concat {hr_valid hr_ready} [bit_sorted {hr_data[*]}] hr_last]
 place_edge $west_pins west $core_y0 $core_y1
 
 # Host stream on the north half of the east edge, fallback on the south half
-set host_pins     [concat {host_valid host_ready} [bit_sorted {host_data[*]}] host_last [bit_sorted {host_status[*]}]]
-set fallback_pins [concat {fb_valid fb_ready} [bit_sorted {fb_data[*]}] fb_last [bit_sorted {fb_status[*]}]]
+# Each ready input fans out to every output register of its port, so the
+# handshake pins sit in the middle of the port's pins
+proc stream_pins {port} {
+    set data [bit_sorted ${port}_data\[*\]]
+    return [concat [lrange $data 0 79] ${port}_valid ${port}_ready [lrange $data 80 end] \
+        ${port}_last [bit_sorted ${port}_status\[*\]]]
+}
+set host_pins     [stream_pins host]
+set fallback_pins [stream_pins fb]
 place_edge $fallback_pins east [expr {$core_y0 + 2}] [expr {$core_ym - 2}]
 place_edge $host_pins east [expr {$core_ym + 2}] [expr {$core_y1 - 2}]
 

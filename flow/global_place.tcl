@@ -13,6 +13,9 @@ set_parasitic_estimates
 check_macros
 check_supplies 0
 
+set port_register_status FIRM
+source flow/port_registers.tcl
+
 # The initial placement runs on one thread. On several it did not repeat:
 # r16 ran r15's netlist and floorplan and parted from it in the second
 # iteration (HPWL 293,329,401 against 293,308,461), and every later stage

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 # builds a buffer tree for them, and held again before any timing.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
+set port_register_status PLACED
 source flow/port_registers.tcl
 repair_design
 read_mode func

@@ -2,10 +2,13 @@
 # port_registers.tcl  Stream output registers placed by their pins
 # =============================================================================
 
-# Each output port of the streams is driven by a register through its port
-# buffer. Both go to the row of the pin, the buffer at the core edge and
-# the register beside it, and the legalisation that follows keeps them
-# there. A pin over a macro gets them at the macro's inner edge instead.
+# Each output port of the streams is driven by a register, through its
+# port buffer once placement has added one. Both go to the row of the pin,
+# the buffer at the core edge and the register beside it. A pin over a
+# macro gets them at the macro's inner edge instead. Global placement runs
+# with the registers there and fixed (port_register_status FIRM), so that
+# their input logic is placed toward them, and placement puts them back
+# after the port buffers are in, to be legalised.
 
 set block     [ord::get_db_block]
 set core      [$block getCoreArea]
@@ -50,22 +53,28 @@ proc edge_position {side x y width} {
 # -----------------------------------------------------------------------------
 
 set moved 0
+set placed_registers {}
 foreach port [get_ports -filter "direction == output" $port_register_ports] {
     set name  [get_full_name $port]
     set bterm [$block findBTerm $name]
     set net   [$bterm getNet]
 
-    # Reserved status bits are tied
-    set buffer [port_driver $net]
-    if {$buffer ne "NULL" && [string match TIE* [[$buffer getMaster] getName]]} continue
-    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    # Reserved status bits are tied. Global placement may have buffered a
+    # port net already, so every buffer back to the register goes along.
+    set buffers {}
+    set driver [port_driver $net]
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend buffers $driver
+        set driver [port_driver [input_net $driver]]
+    }
+    if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} continue
+    if {![llength $buffers] && $port_register_status ne "FIRM"} {
         error "output $name has no port buffer"
     }
-    set register [port_driver [input_net $buffer]]
-    if {$register ne "NULL" && [string match TIE* [[$register getMaster] getName]]} continue
-    if {$register eq "NULL" || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]]} {
-        error "output $name is not driven by a register through its buffer"
+    if {$driver eq "NULL" || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+        error "output $name is not driven by a register through buffers"
     }
+    set register $driver
 
     set pin [$bterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -75,15 +84,23 @@ foreach port [get_ports -filter "direction == output" $port_register_ports] {
     set row_y [expr {min(max($row_y, [$core yMin]), [$core yMax] - $row_pitch)}]
     set edge  [expr {$side eq "east" ? [$core xMax] : [$core xMin]}]
 
-    set buffer_width [[$buffer getMaster] getWidth]
-    set buffer_x [edge_position $side $edge $row_y $buffer_width]
-    set register_edge [expr {$side eq "east" ? $buffer_x : $buffer_x + $buffer_width}]
-    set register_x [edge_position $side $register_edge $row_y [[$register getMaster] getWidth]]
+    # Synthesis merges registers that always hold the same value, and such
+    # a register stays by the first of its pins
+    set cells $buffers
+    if {![dict exists $placed_registers [$register getName]]} {
+        lappend cells $register
+        dict set placed_registers [$register getName] $name
+    }
 
-    $buffer setLocation $buffer_x $row_y
-    $buffer setPlacementStatus PLACED
-    $register setLocation $register_x $row_y
-    $register setPlacementStatus PLACED
+    set x $edge
+    foreach cell $cells {
+        set width [[$cell getMaster] getWidth]
+        set cell_x [edge_position $side $x $row_y $width]
+        $cell setPlacementStatus PLACED
+        $cell setLocation $cell_x $row_y
+        $cell setPlacementStatus $port_register_status
+        set x [expr {$side eq "east" ? $cell_x : $cell_x + $width}]
+    }
     incr moved
 }
 puts "output registers placed by their pins: $moved"
