@@ -15,13 +15,15 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 # Both modes hold scan_en and scan_mode by case analysis, so buffer_ports
-# and repair_design would skip them and leave scan_en as one net to every
-# scan flop. They are released for the electrical repair alone, which then
-# builds a buffer tree for them, and held again before any timing.
+# would skip them. They are released for the port buffers alone and held
+# again before the repair, which then leaves them alone: scan_en gets the
+# tree of flow/scan_enable_tree.tcl, and scan_mode has a single load.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
-repair_design
 read_mode func
+source flow/scan_enable_tree.tcl
+build_scan_enable_tree
+repair_design
 
 # -----------------------------------------------------------------------------
 # Legal placement
@@ -38,4 +40,6 @@ global_connect
 check_macros
 check_supplies 1
 report_design_area
+estimate_parasitics -placement
+report_scan_enable place
 save_stage 3_2_place

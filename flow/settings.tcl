@@ -116,6 +116,22 @@ set scan_core_clock     clk
 set scan_fabric_clock   hclk
 set scan_unscanned      DFFASRHQN*
 set sync_first_stages   {*/sync_stage1* */reset_stage3*}
+# Buffer tree of scan_en (flow/scan_enable_tree.tcl): SE pins for each
+# leaf buffer and their largest width plus height (um), buffers for each
+# buffer above the leaves, the longest wire
+# without a repeater (um), and the slew (ps) at the placement estimate
+# under which each driver is upsized along scan_enable_buffers. r16's tree
+# of BUFx2 for 32 SE pins read 264 ps on that estimate, sign-off 312.2 ps
+# on a branch gate's SE pin (limit 320 ps).
+set scan_enable_leaf_loads   24
+set scan_enable_leaf_span    30
+set scan_enable_branch_loads 8
+set scan_enable_wire_length  80
+set scan_enable_max_slew     150
+set scan_enable_leaf_cell    BUFx4_ASAP7_75t_L
+set scan_enable_trunk_cell   BUFx8_ASAP7_75t_L
+set scan_enable_gate_cell    BUFx4_ASAP7_75t_L
+set scan_enable_buffers      {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------
 # Placement and routing
