@@ -48,6 +48,10 @@ foreach inst $gates {
         [ord::dbu_to_microns [expr {abs($x - $root_x) + abs($y - [$root_box yMin])}]]]
 }
 
+# Their test enables leave the scan_en leaves where they were placed
+source flow/scan_enable_tree.tcl
+scan_enable_gate_branch
+
 # -----------------------------------------------------------------------------
 # Memory clock pins off the tree
 # -----------------------------------------------------------------------------
@@ -368,6 +372,9 @@ puts "scan chain ends moved: $moves"
 set handle [open $report_dir/cts_scan_ends.txt w]
 puts $handle [join [concat $end_report [list "scan chain ends moved: $moves"]] \n]
 close $handle
+
+estimate_parasitics -placement
+report_scan_enable cts
 
 # -----------------------------------------------------------------------------
 # Timing repair, in a session of its own
