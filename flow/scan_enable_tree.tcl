@@ -9,7 +9,10 @@
 # hung on such leaves among their loads; when the tree stage moved the
 # gates to the clock pin at the south edge, their leaves' wires grew by
 # 80 to 95 um, and the estimate read 324 to 414 ps on the three SE pins
-# (limit 320 ps), sign-off 312.2 ps on u_gate_decode/u_icg/SE.
+# (limit 320 ps), sign-off 312.2 ps on u_gate_decode/u_icg/SE. On r16's
+# final parasitics five nets of that tree were within 10% of the limit,
+# among them a leaf of 32 SE pins over 56 um, without a branch gate, at
+# 309.7 ps.
 #
 # The placement stage builds the tree here, from the port buffer down:
 # the SE pins are split by place into clusters, each with a buffer at its

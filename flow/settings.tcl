@@ -118,11 +118,11 @@ set scan_unscanned      DFFASRHQN*
 set sync_first_stages   {*/sync_stage1* */reset_stage3*}
 # Buffer tree of scan_en (flow/scan_enable_tree.tcl): SE pins for each
 # leaf buffer and their largest width plus height (um), buffers for each
-# buffer above the leaves, the longest wire
-# without a repeater (um), and the slew (ps) at the placement estimate
-# under which each driver is upsized along scan_enable_buffers. r16's tree
-# of BUFx2 for 32 SE pins read 264 ps on that estimate, sign-off 312.2 ps
-# on a branch gate's SE pin (limit 320 ps).
+# buffer above the leaves, the longest wire without a repeater (um), and
+# the slew (ps) on the placement estimate that no net of the tree may
+# exceed, a driver over it being upsized along scan_enable_buffers. r16's
+# tree of BUFx2 for 32 SE pins read up to 264 ps on that estimate, and
+# sign-off 312.2 ps on a branch gate's SE pin (limit 320 ps).
 set scan_enable_leaf_loads   24
 set scan_enable_leaf_span    30
 set scan_enable_branch_loads 8
