@@ -95,7 +95,7 @@ R15  In r11 the path from ``fb_ready`` to the enable  high     Two output entrie
      missed setup at SS by 5.3 ps. The gate takes its          every enable taken from registers. The hard-read unit, an induction proof on the entry
      clock about 170 ps ahead of the mean arrival              input register loads whenever its port is ready, count and the previous ingress run
      from which the port budget counts.                        so ``hr_valid`` reaches no gate enable (4.5, 6). beside the new one (section 3)
-R16  None found. Each data, last and status output of low      No RTL change for the review. Each next-value    Equivalence test                       passed in simulation. First form of the change: Icarus seeds 1 and 2 at 60,000 cycles (the test), 3 and 4 at 1,000,000, and Verilator seeds 1 to 20 at 2,000,000 (122,925 codewords, 8,603 resets in mid-drain, 5,108 in mid-copy). Final form, in which the entries keep their clock gates and the registers hold the inverse of their ports: the test, and Icarus seeds 3 and 4 at 1,000,000 (6,054 codewords, 410 resets in mid-drain, 265 in mid-copy). No difference in any run. The test fails at cycle 14,307 on a copy whose host_read_next lacks the restart term.
+R16  None found. Each data, last and status output of low      No RTL change for the review. Each next-value    Equivalence test                       passed in simulation. First form of the change: Icarus seeds 1 and 2 at 60,000 cycles (the test), 3 and 4 at 1,000,000, and Verilator seeds 1 to 20 at 2,000,000 (122,925 codewords, 8,603 resets in mid-drain, 5,108 in mid-copy). Final form, in which the entries keep their clock gates, the registers hold the inverse of their ports and the ready selects between a staying and a leaving beat at the register: the test, and Icarus seeds 3 and 4 at 1,000,000 (6,054 codewords, 410 resets in mid-drain, 265 in mid-copy). No difference in any run. The test fails at cycle 14,307 on a copy whose host_read_next lacks the restart term.
      both streams became a register loaded with the            term matches the update of the register that it  test_handoff_equivalence.py, with the
      value that the entries, read pointer and valid            copies, reset and restart included, and the      new and the previous unit side by
      register give in the next cycle. Stalls with              output registers sit on the same gated clock, so side, each on its own latch gate and

@@ -340,10 +340,15 @@ In every cycle each port's output registers load what its read pointer and
 the output entries will present in the next cycle: the entry that the next
 pointer selects, taking the beat that loads it in this cycle, with last and
 status gated by the next valid. The ports therefore carry exactly the beats
-of the head entry, and last and status read 0 between transfers. The output
-registers have no enable, because a hold term would become a clock gate
-whose enable carried the ready input. They clock only while the handoff
-branch runs.
+of the head entry, and last and status read 0 between transfers. The next
+value is formed from registers twice, once for a beat that stays and once
+for a beat that transfers, and the port's ready selects one of them at the
+register, so a ready input passes one multiplexer. This relies on the valid
+of the port whose codeword is not draining being 0, which the RTL asserts.
+The output registers have no enable, because a hold term would become a
+clock gate whose enable carried the ready input. They clock only while the
+handoff branch runs. The kit's flops have an inverted output only, so each
+output register holds the inverse of its port.
 
 The table below lists the drain registers.
 

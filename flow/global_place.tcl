@@ -25,6 +25,11 @@ global_placement -skip_nesterov_place -density $place_density
 set_thread_count $::env(NUM_THREADS)
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 
+# Output registers are legalised with the rest at placement
+foreach name [dict keys $placed_registers] {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+
 source flow/scan_stitch.tcl
 
 check_modes

@@ -2,28 +2,11 @@
 # scan_enable_tree.tcl  Buffer tree of the scan enable
 # =============================================================================
 
-# scan_en drives the SE pin of every scan flop and of every clock gate
-# (5,939 flops and 42 gates in r16). In r16 repair_design built its tree:
-# a BUFx2 for each 32 SE pins, up to 264 ps at SS on the placement
-# estimate, and 307 ps on a net of long wires. The branch gates' SE pins
-# hung on such leaves among their loads; when the tree stage moved the
-# gates to the clock pin at the south edge, their leaves' wires grew by
-# 80 to 95 um, and the estimate read 324 to 414 ps on the three SE pins
-# (limit 320 ps), sign-off 312.2 ps on u_gate_decode/u_icg/SE. On r16's
-# final parasitics five nets of that tree were within 10% of the limit,
-# among them a leaf of 32 SE pins over 56 um, without a branch gate, at
-# 309.7 ps.
-#
-# The placement stage builds the tree here, from the port buffer down:
-# the SE pins are split by place into clusters, each with a buffer at its
-# centre, the buffers again into groups with a buffer each, up to a few
-# below the port buffer; wires longer than scan_enable_wire_length get
-# repeaters, and drivers are upsized until every net of the tree is below
-# scan_enable_max_slew. The tree stage gives the branch gates, once they
-# sit at the clock pin, a buffer of their own beside them on the port
-# buffer's net (scan_enable_gate_branch).
-#
-# Instances and nets of the tree are named scan_enable_*.
+# repair_design gave scan_en a BUFx2 for each 32 SE pins, and the branch
+# gates kept their leaves when the tree stage moved them 80 um south to the
+# clock pin: sign-off read 312.2 ps on u_gate_decode/u_icg/SE in r16 (limit
+# 320 ps). The tree is built here from the port buffer down, and the branch
+# gates get a buffer of their own once they sit at the clock pin.
 
 # -----------------------------------------------------------------------------
 # Queries

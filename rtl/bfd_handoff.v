@@ -316,23 +316,54 @@ module bfd_handoff (
     // the entries and the read pointer will present next, so the ports show
     // exactly the beat of the head entry. A hold term would become a clock
     // gate, and its enable would carry the ready inputs, so the registers
-    // reload instead and the handoff branch gate stops them when idle. The
-    // next head is the beat that loads this cycle when it goes to the entry
-    // that the next pointer selects, written as such so that the entries
-    // keep their own enables and gates.
-    wire restart         = core_reset | write_last;
-    wire host_read_next  = ~restart & (host_read ^ host_transfer);
-    wire fb_read_next    = ~restart & (fb_read ^ fb_transfer);
-    wire host_valid_next = ~core_reset & ~fallback & (count_next != 2'd0);
-    wire fb_valid_next   = ~core_reset & fallback & (count_next != 2'd0);
+    // reload instead and the handoff branch gate stops them when idle.
+    //
+    // The next value is formed twice from registers, once for a beat that
+    // stays and once for a beat that leaves, and the port's ready picks one
+    // at the register. This keeps the ready input one multiplexer from the
+    // registers. Only the port whose codeword drains has valid set (the
+    // other valid is 0), so the other port's ready does not change the
+    // count as the port's own registers see it.
+    wire restart = core_reset | write_last;
 
-    wire host_takes_load = load & (out_write == host_read_next);
-    wire fb_takes_load   = load & (out_write == fb_read_next);
+    wire [1:0] count_stay = out_count + {1'b0, load};
+    wire [1:0] host_count_move = count_stay - {1'b0, host_valid};
+    wire [1:0] fb_count_move   = count_stay - {1'b0, fb_valid};
 
-    wire [127:0] host_head_data = host_read_next ? out_data1 : out_data0;
-    wire [127:0] fb_head_data   = fb_read_next ? out_data1 : out_data0;
-    wire         host_next_last = host_read_next ? out_last1 : out_last0;
-    wire         fb_next_last   = fb_read_next ? out_last1 : out_last0;
+    wire host_valid_stay = ~core_reset & ~fallback & (count_stay != 2'd0);
+    wire host_valid_move = ~core_reset & ~fallback & (host_count_move != 2'd0);
+    wire fb_valid_stay   = ~core_reset & fallback & (count_stay != 2'd0);
+    wire fb_valid_move   = ~core_reset & fallback & (fb_count_move != 2'd0);
+
+    wire host_read_stay = ~restart & host_read;
+    wire host_read_move = ~restart & (host_read ^ host_valid);
+    wire fb_read_stay   = ~restart & fb_read;
+    wire fb_read_move   = ~restart & (fb_read ^ fb_valid);
+
+    // The next head is the beat that loads this cycle when it goes to the
+    // entry that the next pointer selects, written as such so that the
+    // entries keep their own enables and gates
+    wire host_load_stay = load & (out_write == host_read_stay);
+    wire host_load_move = load & (out_write == host_read_move);
+    wire fb_load_stay   = load & (out_write == fb_read_stay);
+    wire fb_load_move   = load & (out_write == fb_read_move);
+
+    wire [127:0] host_data_stay = host_load_stay ? load_data : host_read_stay ? out_data1 : out_data0;
+    wire [127:0] host_data_move = host_load_move ? load_data : host_read_move ? out_data1 : out_data0;
+    wire [127:0] fb_data_stay   = fb_load_stay ? load_data : fb_read_stay ? out_data1 : out_data0;
+    wire [127:0] fb_data_move   = fb_load_move ? load_data : fb_read_move ? out_data1 : out_data0;
+
+    wire host_last_stay = host_valid_stay & (host_load_stay ? load_last : host_read_stay ? out_last1 : out_last0);
+    wire host_last_move = host_valid_move & (host_load_move ? load_last : host_read_move ? out_last1 : out_last0);
+    wire fb_last_stay   = fb_valid_stay & (fb_load_stay ? load_last : fb_read_stay ? out_last1 : out_last0);
+    wire fb_last_move   = fb_valid_move & (fb_load_move ? load_last : fb_read_move ? out_last1 : out_last0);
+
+    // The status register changes only at a copy's first read, when no
+    // entry is full and neither valid can be 1 in the next cycle
+    wire [31:0] host_status_stay = host_valid_stay ? buffer_status : 32'd0;
+    wire [31:0] host_status_move = host_valid_move ? buffer_status : 32'd0;
+    wire [31:0] fb_status_stay   = fb_valid_stay ? buffer_status : 32'd0;
+    wire [31:0] fb_status_move   = fb_valid_move ? buffer_status : 32'd0;
 
     // The kit's flops have an inverted output only, so each output register
     // holds the inverse of its port and the port takes that output with no
@@ -345,18 +376,12 @@ module bfd_handoff (
     reg [31:0]  fb_status_out_n;
 
     always @(posedge clk) begin
-        host_data_out_n <= ~(host_takes_load ? load_data : host_head_data);
-        fb_data_out_n   <= ~(fb_takes_load ? load_data : fb_head_data);
-    end
-
-    // Status and last read 0 while valid is 0. The status register changes
-    // only at a copy's first read, when no entry is full and neither valid
-    // can be 1 in the next cycle.
-    always @(posedge clk) begin
-        host_last_out_n   <= ~(host_valid_next & (host_takes_load ? load_last : host_next_last));
-        host_status_out_n <= ~(host_valid_next ? buffer_status : 32'd0);
-        fb_last_out_n     <= ~(fb_valid_next & (fb_takes_load ? load_last : fb_next_last));
-        fb_status_out_n   <= ~(fb_valid_next ? buffer_status : 32'd0);
+        host_data_out_n   <= ~(host_ready ? host_data_move : host_data_stay);
+        host_last_out_n   <= ~(host_ready ? host_last_move : host_last_stay);
+        host_status_out_n <= ~(host_ready ? host_status_move : host_status_stay);
+        fb_data_out_n     <= ~(fb_ready ? fb_data_move : fb_data_stay);
+        fb_last_out_n     <= ~(fb_ready ? fb_last_move : fb_last_stay);
+        fb_status_out_n   <= ~(fb_ready ? fb_status_move : fb_status_stay);
     end
 
     assign host_data   = ~host_data_out_n;
@@ -367,9 +392,12 @@ module bfd_handoff (
     assign fb_last   = ~fb_last_out_n;
     assign fb_status = ~fb_status_out_n;
 
-    // The output registers match the entries that they copy
+    // The output registers match the entries that they copy, and only the
+    // port of the draining codeword has valid set
     always @(posedge clk) begin
         if (!core_reset) begin
+            assert (fallback || !fb_valid);
+            assert (!fallback || !host_valid);
             assert (!host_valid || host_last == host_head_last);
             assert (!fb_valid || fb_last == fb_head_last);
             assert (!host_valid || host_data == (host_read ? out_data1 : out_data0));
