@@ -56,18 +56,24 @@ set_input_delay  {*}$core_outside -min 0   $hard_read_inputs
 set_output_delay {*}$core_outside -max 355 [get_ports hr_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports hr_ready]
 
+# The output streams' budgets carry 44 ps (5% of the period) beyond the
+# specification's 400 and 485 ps, so that repair leaves that much to the
+# chip top, whose registers and wires can differ from the budget's
+# assumptions (the read-back of r16's views missed by 7.5 ps at SS).
+set stream_margin 44
+
 # Host output stream
 set host_outputs [get_ports {host_valid host_data[*] host_last host_status[*]}]
-set_input_delay  {*}$core_outside -max 400 [get_ports host_ready]
+set_input_delay  {*}$core_outside -max [expr {400 + $stream_margin}] [get_ports host_ready]
 set_input_delay  {*}$core_outside -min 0   [get_ports host_ready]
-set_output_delay {*}$core_outside -max 400 $host_outputs
+set_output_delay {*}$core_outside -max [expr {400 + $stream_margin}] $host_outputs
 set_output_delay {*}$core_outside -min 0   $host_outputs
 
 # Fallback output stream, across the die
 set fallback_outputs [get_ports {fb_valid fb_data[*] fb_last fb_status[*]}]
-set_input_delay  {*}$core_outside -max 485 [get_ports fb_ready]
+set_input_delay  {*}$core_outside -max [expr {485 + $stream_margin}] [get_ports fb_ready]
 set_input_delay  {*}$core_outside -min 0   [get_ports fb_ready]
-set_output_delay {*}$core_outside -max 485 $fallback_outputs
+set_output_delay {*}$core_outside -max [expr {485 + $stream_margin}] $fallback_outputs
 set_output_delay {*}$core_outside -min 0   $fallback_outputs
 
 # Scan chains 0 to 6 idle in this mode, at half a core cycle
