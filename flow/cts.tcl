@@ -136,6 +136,13 @@ proc leaf_nets {net} {
     return [lsort -unique $leaves]
 }
 
+proc driver_instance {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 proc driver_location {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
@@ -143,6 +150,11 @@ proc driver_location {net} {
     return {}
 }
 
+# A memory pin hangs memory_clock_lift tree buffers above the leaf nearest
+# to it, since its own buffer below adds a level and the memories take a
+# 50 ps hold time. On the leaf itself, r16's u_his1/u_ram/wclk came 32.6 ps
+# after the leaf's registers at FF, and the memory inputs took 2,628 of the
+# stage's 6,778 hold buffers; two levels up, 1,630 of 5,842 (t17b).
 foreach {iterm net} $memory_clocks {
     set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
     set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
@@ -159,14 +171,20 @@ foreach {iterm net} $memory_clocks {
     if {$best eq ""} {
         error "no leaf of [$net getName] for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "%-28s on %-30s %6.1f um" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+    set hook $best
+    for {set level 0} {$level < $memory_clock_lift} {incr level} {
+        set driver [driver_instance $hook]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set hook [[$driver findITerm A] getNet]
+    }
+    $iterm connect $hook
+    puts [format "%-28s on %-30s %6.1f um from %s" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [$hook getName] [ord::dbu_to_microns $best_distance] [$best getName]]
 }
 
 # The pin's long wire slowed its leaf's edges to 138 ps and the pin's own
 # to 216 ps at SS (trial of r12's flow; limit 60 ps at TT). Each memory
-# clock pin gets a buffer of its own beside it, on the same leaf, here
+# clock pin gets a buffer of its own beside it, on the pin's net, here
 # rather than in the routed database, where r12's ECO added them and so
 # lightened their leaves after the tree had been balanced.
 set memory_buffers 0

@@ -133,6 +133,8 @@ set layer_adjustment    0.25
 set cts_buffer          BUFx12_ASAP7_75t_L
 set cts_wire_layer      M5
 set memory_clock_pins   {clk rclk wclk}
+# Tree buffers above the nearest leaf at which a memory clock pin hangs
+set memory_clock_lift   2
 set branch_gate_names   {u_gate_ingress/u_icg u_gate_decode/u_icg u_gate_handoff/u_icg}
 set branch_gate_cell    ICGx4_ASAP7_75t_L
 set clock_wire_length   40
