@@ -64,7 +64,9 @@ One Uninterrupted make signoff ran to its verdict, with an ECO route that
 ended with violations, and r13 Clock Reference: Mean Arrival, Driving Cell
 and Reference Register explains two of Release 1.0's figures. r16 Closing
 Run: SIGNOFF PASS from One Uninterrupted make signoff closes the design
-and renews the record.
+and renews the record. t17 Hold Buffers of the Tree Stage by Endpoint Class
+counts the tree stage's hold buffers of r13, r15 and r16 by what they feed
+and tries the memory clock pins higher in the tree.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.
