@@ -7,7 +7,8 @@
 # -----------------------------------------------------------------------------
 
 # The shared procs need a build folder and a thread count; the database's own
-# folder and one thread serve
+# folder, where they make a reports folder if none is there, and one thread
+# serve
 if {![info exists ::env(DESIGN_FILE)] || $::env(DESIGN_FILE) eq ""} {
     puts "hold_buffers: FAIL DESIGN_FILE must name a database"
     exit 1
@@ -37,10 +38,6 @@ set block [ord::get_db_block]
 # 'u_ingress\/u_init_syndrome/hold7620'
 proc is_hold_buffer {inst} {
     return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 proc is_clock_pin {iterm} {
@@ -101,7 +98,7 @@ proc branch {inst} {
 # -----------------------------------------------------------------------------
 
 # Forward through buffers and logic to register, macro and port pins. A
-# search stops after a few hundred pins, since a buffer ahead of a wide
+# search stops after a few hundred nets, since a buffer ahead of a wide
 # cone is rare and the first endpoints name its class.
 set search_limit 400
 
@@ -179,10 +176,10 @@ proc startpoints {net} {
 # the launch and capture branch pair, and a path from an input port counts
 # as a port input whatever it captures. Where the cones reach more than one
 # pair, the pair of the most endpoints counts.
-set counts [dict create]
-set pairs  [dict create]
+set counts      [dict create]
+set pairs       [dict create]
 set scan_counts [dict create]
-set holds  0
+set holds       0
 foreach inst [$block getInsts] {
     if {![is_hold_buffer $inst]} continue
     incr holds
