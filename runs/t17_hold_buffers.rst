@@ -11,8 +11,8 @@ databases of r13, r15 and r16 (``4_cts.odb``) were counted with
 on the database before repair (``4_0_tree.odb``), loaded as
 ``flow/cts_repair.tcl`` loads it: both corners, estimated parasitics. Two
 trials, t17a and t17b, ran ``flow/cts.tcl`` on a copy of r16's
-``3_2_place.odb`` with 4 threads (954 s and 949 s). Nothing here went past
-the tree stage.
+``3_2_place.odb`` with 4 threads (954 s and 949 s), and t17b went on
+through ``flow/global_route.tcl`` (1,327 s).
 
 1 The count in the log
 ----------------------
@@ -154,11 +154,17 @@ tree's wire repair adds buffers on the way (``max_length5707`` and
 the lead: ``u_his1/u_ram/wclk`` came at 347.3 ps instead of 356.7 ps. The
 flow now lifts the memory pins by two.
 
+t17b's global route gave no overflow and 438,165 um of wire (r16:
+443,386), and after its repair setup +1.8 ps at SS and hold +10.0 ps at
+FF in func mode (r16: +5.2 and +9.7), with 227 hold buffers (r16: 222) and
+56,734 cells (r16: 57,661). The worst setup endpoints were again
+``fb_data`` and the ingress gate's enable.
+
 5 Not run
 ---------
 
-No trial went through global route, detailed route, the ECO or sign-off,
-so the memories' setup and hold on extracted parasitics are not known. Not
+No trial went through detailed route, the ECO or sign-off, so the
+memories' setup and hold on extracted parasitics are not known. Not
 tried: a lower insertion delay (the builder's delay chains of 9 to 13
 buffers on the root trunks and the 4 to 10 balance buffers ahead of the
 gates make up to half the 300 ps at FF), a scan order that keeps
