@@ -483,8 +483,10 @@ enable or the reset, so that only registers without an enable (the
 synchronizers, the reset stages and registers that load every cycle) clock
 in idle. The fabric clock drives only the AHB slave and its registers, with
 leaf gates. Every clock gate takes ``scan_en`` on its test enable. Each
-memory clock pin hangs on the nearest leaf of its branch through a buffer of
-its own beside the pin.
+memory clock pin has a buffer of its own beside the pin, hung two tree
+buffers above the nearest leaf of its branch. The buffer adds one level
+below the leaf, and the memories need about 50 ps of hold on their inputs,
+so the clock reaches them a little ahead of the leaf's registers.
 
 7 Resets and Crossings
 ======================
@@ -603,6 +605,14 @@ corner ends instead on its reset flop nearest the mean. There are eight chains: 
 on ``ahb_clk``. The scan ports stand in the RTL with ``scan_out`` tied low,
 and the flow replaces and stitches the flops. Shift mode is ``scan_en`` and
 ``scan_mode`` at 1 with both clocks at 10 ns.
+
+``scan_en`` reaches about 6,000 SE pins through a buffer tree that the flow
+builds at placement: leaves of at most 24 pins within 30 um, each with a
+BUFx4 at its centre, groups of eight under a BUFx8, and repeaters on wires
+longer than 80 um. The branch clock gates move to the clock pin in the tree
+stage, so their test enables then leave their leaves for a buffer of their
+own beside them. Every net of the tree must stay more than 10% below the
+slew limit of 320 ps at SS.
 
 9 Registers
 ===========
