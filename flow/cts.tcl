@@ -119,21 +119,24 @@ clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -dont_use_dummy
 
 # Nets below a clock net, through the tree's buffers only, that drive
 # registers. A leaf gate's output is never one, since it would gate the memory.
+# They come in the order found, which decides between leaves at the same
+# distance from a memory pin; sorted, the handles went by memory address,
+# which changes from run to run (see flow/scan_replace.tcl).
 proc leaf_nets {net} {
-    set leaves {}
+    set leaves [dict create]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-            lappend leaves $net
+            dict set leaves $net 1
         } elseif {[string match BUF* [$master getName]]} {
             set output [[$iterm getInst] findITerm Y]
             if {[$output getNet] ne "NULL"} {
-                lappend leaves {*}[leaf_nets [$output getNet]]
+                foreach leaf [leaf_nets [$output getNet]] { dict set leaves $leaf 1 }
             }
         }
     }
-    return [lsort -unique $leaves]
+    return [dict keys $leaves]
 }
 
 proc driver_location {net} {

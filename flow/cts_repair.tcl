@@ -30,8 +30,13 @@ read_mode shift
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 read_mode func
 
+# No optimize_mirroring after the repair. It takes its candidates from a
+# hash table keyed by the nets' addresses, so nets of equal HPWL come in the
+# order of the memory layout, and it has no option to fix that order: two
+# runs of this session on r16's 4_0_tree.odb mirrored 19,569 and 19,568
+# cells (t15). Without it the legalized HPWL stays 1.0% longer (335,514
+# against 332,117 um).
 legalize
-optimize_mirroring
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

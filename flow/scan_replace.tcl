@@ -36,8 +36,14 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Leaf clock gates come out of synthesis with SE tied low
-set ties {}
+# Leaf clock gates come out of synthesis with SE tied low. The tie nets are
+# removed in the order found. Sorted, their handles went by memory address,
+# and the order of removal, which sets the ids that the tie cells made later
+# reuse, changed from run to run: two floorplans of r16's netlist gave two
+# tie cells each other's ids (t15), and global placement from r15's and
+# r16's floorplans parted in its second iteration (HPWL 293,308,461 and
+# 293,329,401).
+set ties [dict create]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm SE]
@@ -45,11 +51,11 @@ foreach inst [$block getInsts] {
     if {$net eq $scan_net} continue
     if {$net ne "NULL"} {
         $enable disconnect
-        lappend ties $net
+        dict set ties $net 1
     }
     $enable connect $scan_net
 }
-foreach net [lsort -unique $ties] {
+foreach net [dict keys $ties] {
     set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} { incr loads }

@@ -64,7 +64,8 @@ One Uninterrupted make signoff ran to its verdict, with an ECO route that
 ended with violations, and r13 Clock Reference: Mean Arrival, Driving Cell
 and Reference Register explains two of Release 1.0's figures. r16 Closing
 Run: SIGNOFF PASS from One Uninterrupted make signoff closes the design
-and renews the record.
+and renews the record. t15 Repeat Trials: Each Stage Twice on the Same
+Database finds the two steps that did not repeat.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

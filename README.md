@@ -267,7 +267,15 @@ of r13's inputs gave the same cells with nets bound to other ports of the
 unit modules, and its tree stage then came out otherwise. With the sort
 (fcd97bc), three runs gave one netlist byte for byte, and r15 gave the
 same 50,092 cells. r13's tree stage, run twice on the same placed database,
-gave the same figures but not the same database.
+gave the same figures but not the same database. Its repair session
+no longer runs `optimize_mirroring`, whose choice follows the memory
+layout, and the floorplan no longer deletes the scan swap's tie nets in an
+order of memory addresses, which gave the tie cells made after it other
+ids and parted r16's global placement from r15's; each stage from the
+floorplan to global route, run twice on one database at one thread count,
+then gave one database (`runs/t15_repeat_trials.rst`).
+`scripts/stage_checksums.sh BUILD_FOLDER` prints the sha256 of each stage
+database and of a DEF written from it, to compare two build folders.
 
 ## Repository
 
@@ -280,6 +288,6 @@ gave the same figures but not the same database.
 | `sim/` | simulation models of the two memories |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | flow scripts, one per stage, and the settings |
-| `scripts/` | the project's own checks and reports: floorplan, ready paths, scan shift, four-state, cell share, unit cells, idle ratio, view read-back, drop map, stamps |
+| `scripts/` | the project's own checks and reports: floorplan, ready paths, scan shift, four-state, cell share, unit cells, idle ratio, view read-back, drop map, stamps, stage checksums |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
