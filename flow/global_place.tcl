@@ -16,14 +16,7 @@ check_supplies 0
 set port_register_status FIRM
 source flow/port_registers.tcl
 
-# The initial placement runs on one thread. On several it did not repeat:
-# r16 ran r15's netlist and floorplan and parted from it in the second
-# iteration (HPWL 293,329,401 against 293,308,461), and every later stage
-# differed.
-set_thread_count 1
-global_placement -skip_nesterov_place -density $place_density
-set_thread_count $::env(NUM_THREADS)
-global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Output registers are legalised with the rest at placement
 foreach name [dict keys $placed_registers] {
