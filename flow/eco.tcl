@@ -94,10 +94,9 @@ proc slew_drivers {} {
 # three of the four flops sit at x = 128.25 um, a global-route cell
 # boundary, 225 cells of 0.57 um); freeing
 # the named pins' nets and routing again stopped on another pin in both
-# runs, and each stop cost about 45 minutes of routing. (r16 showed that
-# the flow does not repeat exactly at a fixed thread count: the floorplan's
-# initial placement parted from r15's in its second iteration, so a stop
-# is not certain in a given run.) The ECO therefore frees every signal net, keeps the clock
+# runs, and each stop cost about 45 minutes of routing. (r15 and r16 parted
+# in global placement, because the floorplan then gave two tie cells
+# different ids from run to run, so a stop is not certain in a given run.) The ECO therefore frees every signal net, keeps the clock
 # nets' wires, and routes the design from the global route's guides, as
 # the route stage does (which has not stopped on DRT-1231 in any run). If
 # that route names pins without access points, the nets among them that
