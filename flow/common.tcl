@@ -488,7 +488,20 @@ proc report_stage_area {stage} {
     puts [format "standard cells %d, %s-flavour %d (%.1f%%)" $cells $::repair_flavour $fast [expr {100.0 * $fast / $cells}]]
 }
 
+# A net that shares its name with an instance is declared twice in the
+# netlist, and the SPEF reader takes its nodes for the instance's pins
+# (r17's scan-enable tree), so no stage writes such a database
 proc save_stage {name} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] nets share their names with instances: [lrange $clashes 0 9]"
+    }
     write_db $::build_dir/$name.odb
     puts "wrote $::build_dir/$name.odb"
 }

@@ -94,7 +94,10 @@ proc scan_enable_split {entries size {span 0}} {
         [scan_enable_split [lrange $sorted $cut end] $size $span]]
 }
 
-# A buffer of the tree at x y (database units) driving a net of its own
+# A buffer of the tree at x y (database units) driving a net of its own.
+# The net takes the name with _out appended: a net and an instance of one
+# name are two declarations of it in the Verilog netlist, and the SPEF
+# reader takes the net's nodes (name:1) for pins of the instance (r17).
 proc scan_enable_buffer {cell name x y} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -102,7 +105,7 @@ proc scan_enable_buffer {cell name x y} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm Y] connect [odb::dbNet_create $block $name]
+    [$inst findITerm Y] connect [odb::dbNet_create $block ${name}_out]
     return $inst
 }
 
