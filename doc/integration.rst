@@ -77,6 +77,14 @@ one point. The west edge should face the channel data path and the east
 edge the host side. The fallback decoder can lie across the die, which its
 larger budget in section 5 allows.
 
+Release 1.0 puts each stream's valid and ready pins at the south end of
+the stream's pins. The design after it puts them between data bits 79
+and 80, near the middle, because the ready input reaches every output
+register of its port, and drives every data, last and status output
+straight from a register beside its pin. Those views have not been
+released. The read-back of the candidate's views (r17f) is given in the
+r17 run record.
+
 4 Clocks
 ========
 

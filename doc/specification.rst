@@ -757,8 +757,9 @@ Edge               Ports                                                   Pins
 ================== ======================================================= =====
 West               ``hr_``, ``hr_data`` in bit order with bit 0 at the     131
                    south
-East, north half   ``host_``                                               163
-East, south half   ``fb_``                                                 163
+East, north half   ``host_``, data in bit order with valid and ready       163
+                   between bits 79 and 80, then last and status
+East, south half   ``fb_``, in the same order                              163
 South              ``ahb_`` (86), ``clk``, ``hclk``, ``rst_n``,            108
                    ``ahb_hresetn``, ``scan_en``, ``scan_mode``,
                    ``scan_in``, ``scan_out``
@@ -766,7 +767,9 @@ South              ``ahb_`` (86), ``clk``, ``hclk``, ``rst_n``,            108
 
 West and east pins use M4 or M6, and M6 alone in front of ``u_ch0`` and
 ``u_hb``. South pins use M5 and are grouped near the AHB slave and the clock
-root, clear of the south-east working-memory pair.
+root, clear of the south-east working-memory pair. Each ready input reaches
+every output register of its stream, so it sits in the middle of the
+stream's pins, and each output register is placed beside its pin.
 
 10.5 Routing layers and power grid
 ----------------------------------

@@ -11,32 +11,35 @@ placement, and from global-route parasitics with built clock trees at
 global route. Hold is the worst in func mode over both corners. Cells are the
 placed standard cells without tap cells and macros.
 
-=== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
-Run Date       Commit  LANES     Stage        WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Cells, area
-=== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
-r01 2026-12-24 2f5fc11 128       placement    -119.5    not kept   --       --        --      60,260, 46%
-r02 2026-12-24 fa6fa93 128 / 64  placement    -117.7    -1,930.6   --       --        --      59,815 / 54,997, 47% / --
-r03 2026-12-24 1aaac24 64        placement    -277.0    -10,206.8  --       --        --      63,390, 46%
-r04 2026-12-24 0de5499 64        placement    -127.2    -2,796.4   --       --        --      57,253, 46%
-r05 2026-12-24 d7cc582 64        placement    -50.4     -360.8     --       --        --      56,971, 46%
-r06 2026-12-24 1fdc820 64        placement    +0.2      0.0        --       --        --      56,950, 46%
-r07 2026-12-25 9304b3c 64        global route -129.9    -1,956.0   +4.9 FF  0         see r07 64,997, 49%
-r08 2026-12-25 ae1f4c8 64        global route -139.6    -174.7     -3.8 FF  0         --      68,524, 49%
-r09 2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         --      67,848, 49%
-r09 2026-12-25 402fbc5 64        sign-off     -13.2     -43.7      -20.7 FF 0         1,349   67,848, 49%
-r10 2026-12-25 e8e82fa 64        global route +1.5      0.0        -2.7 FF  0         1,411   67,430, 49%
-r11 2026-12-25 d2a6fb5 64        global route +1.0      0.0        +6.6 FF  0         0       67,030, 49%
-r11 2026-12-25 402fbc5 64        sign-off     -5.3      -13.7      -0.1 FF  0         0       68,121, 49%
-r12 2026-12-25 88538b5 64        global route +4.3      0.0        +9.2 FF  0         0       59,117, 51%
-r12 2026-12-25 90c7aab 64        sign-off     +35.1     0.0        -0.25 FF 0         0       60,407, 51%
-r13 2026-12-25 6bbd010 64        global route +2.7      0.0        +9.1 FF  0         0       57,320, 51%
-r13 2026-12-26 6bbd010 64        sign-off     +5.9      0.0        +6.3 FF  0         0       57,901, 51%
-r14 2026-12-26 abef843 64        global route +0.5      0.0        +7.4 FF  0         0       56,870, 51%
-r15 2026-12-26 fde190a 64        global route +1.9      0.0        +9.7 FF  0         0       58,079, 51%
-r15 2026-12-26 fde190a 64        sign-off     +30.7     0.0        +3.1 FF  0         see r15 58,443, 51%
-r16 2026-12-26 9e8a29b 64        global route +5.2      0.0        +9.7 FF  0         0       57,661, 51%
-r16 2026-12-26 9e8a29b 64        sign-off     +19.6     0.0        +1.5 FF  0         0       57,788, 51%
-=== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
+==== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
+Run  Date       Commit  LANES     Stage        WNS (ps)  TNS (ps)   Hold     Overflow  DRC     Cells, area
+==== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
+r01  2026-12-24 2f5fc11 128       placement    -119.5    not kept   --       --        --      60,260, 46%
+r02  2026-12-24 fa6fa93 128 / 64  placement    -117.7    -1,930.6   --       --        --      59,815 / 54,997, 47% / --
+r03  2026-12-24 1aaac24 64        placement    -277.0    -10,206.8  --       --        --      63,390, 46%
+r04  2026-12-24 0de5499 64        placement    -127.2    -2,796.4   --       --        --      57,253, 46%
+r05  2026-12-24 d7cc582 64        placement    -50.4     -360.8     --       --        --      56,971, 46%
+r06  2026-12-24 1fdc820 64        placement    +0.2      0.0        --       --        --      56,950, 46%
+r07  2026-12-25 9304b3c 64        global route -129.9    -1,956.0   +4.9 FF  0         see r07 64,997, 49%
+r08  2026-12-25 ae1f4c8 64        global route -139.6    -174.7     -3.8 FF  0         --      68,524, 49%
+r09  2026-12-25 59cd0cd 64        global route +0.5      0.0        +6.1 FF  0         --      67,848, 49%
+r09  2026-12-25 402fbc5 64        sign-off     -13.2     -43.7      -20.7 FF 0         1,349   67,848, 49%
+r10  2026-12-25 e8e82fa 64        global route +1.5      0.0        -2.7 FF  0         1,411   67,430, 49%
+r11  2026-12-25 d2a6fb5 64        global route +1.0      0.0        +6.6 FF  0         0       67,030, 49%
+r11  2026-12-25 402fbc5 64        sign-off     -5.3      -13.7      -0.1 FF  0         0       68,121, 49%
+r12  2026-12-25 88538b5 64        global route +4.3      0.0        +9.2 FF  0         0       59,117, 51%
+r12  2026-12-25 90c7aab 64        sign-off     +35.1     0.0        -0.25 FF 0         0       60,407, 51%
+r13  2026-12-25 6bbd010 64        global route +2.7      0.0        +9.1 FF  0         0       57,320, 51%
+r13  2026-12-26 6bbd010 64        sign-off     +5.9      0.0        +6.3 FF  0         0       57,901, 51%
+r14  2026-12-26 abef843 64        global route +0.5      0.0        +7.4 FF  0         0       56,870, 51%
+r15  2026-12-26 fde190a 64        global route +1.9      0.0        +9.7 FF  0         0       58,079, 51%
+r15  2026-12-26 fde190a 64        sign-off     +30.7     0.0        +3.1 FF  0         see r15 58,443, 51%
+r16  2026-12-26 9e8a29b 64        global route +5.2      0.0        +9.7 FF  0         0       57,661, 51%
+r16  2026-12-26 9e8a29b 64        sign-off     +19.6     0.0        +1.5 FF  0         0       57,788, 51%
+r17  2026-12-26 a70fc94 64        global route +0.4      0.0        +10.0 FF 0         0       58,388, 50%
+r17t 2026-12-26 a70fc94 64        route        --        --         --       0         0       58,388, 50%
+r17f 2026-12-27 a0c726d 64        sign-off     +9.2      0.0        +10.5 FF 0         0       58,730, 50%
+==== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
 the router's count as signoff reads it. The DRC figure of r10 is the
@@ -69,6 +72,9 @@ Database finds the two steps that did not repeat. t17 Hold Buffers of the
 Tree Stage by Endpoint Class counts the tree stage's hold buffers of r13,
 r15 and r16 by what they feed and tries the memory clock pins higher in
 the tree.
+r17 Release Candidate: Output Registers and a Repeatable Flow is the make
+that failed on its scan-enable net names, with r17f, its database checked
+by hand with the names fixed, and r17t, its twin through detailed route.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.
