@@ -114,8 +114,10 @@ port register through ``scan_in[5]``, takes its clock 45.7 ps before the
 mean at SS (limit 44.45 ps), with three more registers of the ungated root
 over the limit. The root branch spreads 87.6 ps at SS in r17 (r16: 63.3
 ps), and the tree stage moves chain ends toward the mean but not chain
-starts. The scan-shift, four-state and cell-share checks passed on r17f's
-netlist (8 chains of 836 to 837 flops and 393 on ``hclk``).
+starts. Every own check passed on r17f: ready paths, unit cells, scan shift (8
+chains of 836 to 837 flops and 393 on ``hclk``), four-state on the RTL and
+the netlist, cell share, the idle ratio (0.1213, limit 0.15) and port
+slack (section 4, the same figures as on r17's own database).
 
 The table below gives r17f's sign-off figures beside r16's.
 
@@ -261,5 +263,5 @@ r17t were not run.
   renamed nets passed the new check. It was not taken further.
 * The clock pin lies under the south memory pair's west macro, and the
   branch gates are legalised away from it. Neither was changed.
-* The idle ratio was not measured on r17 (its check needs the netlist that
-  did not compile).
+* The idle ratio was measured on r17f only (0.1213), since r17's check
+  needed the netlist that did not compile.

@@ -79,7 +79,7 @@ times and the repeatability figures are r17's own.
 | Setup, func | 889 ps at SS, TT, FF | +9.2 / +83.5 / +122.7 ps (SS: `u_ingress/beat_valid` to `u_ingress/u_rom/shift[9]`); port outputs +71.6 / +148.7 / +193.1 ps | r17f |
 | Hold, func and shift | 0 at SS, TT, FF; 5 ps at FF for the chip top | +26.5 / +16.8 / +10.5 ps (FF: `u_handoff/skid_data[120]` to `u_handoff/copy_data[8]/SI`) | r17f |
 | Setup, shift | at every corner | +713.2 ps or more | r17f |
-| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +97.4, `hr_ready` +157.8, host +93.0, fallback +83.1, AHB +1,360.8, scan +100.2 ps | r17 |
+| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +97.4, `hr_ready` +157.8, host +93.0, fallback +83.1, AHB +1,360.8, scan +100.2 ps | r17f |
 | Read-back in the four-instance top | every group at SS and FF, at the mean and the midpoint | passes; least setup +85.7 ps (fallback, SS, midpoint), least hold +25.8 ps (AHB, FF) | r17f |
 | Port-register skew | within 44.45 ps of the mean arrival | **45.7 ps at SS, 4 of 467 over** (`u_core_reset/reset_stage3`, a chain's first flop); 33.5 at TT, 26.7 at FF | r17f |
 | Clock slew | at most 60 ps at TT | 25.2 ps, 0 of 6,253 pins over | r17f |
@@ -90,7 +90,7 @@ times and the repeatability figures are r17's own.
 | LVS trace | clean | pass | r17f |
 | IR drop | at most 3% per rail | 2.38% on VDD (16.6 mV), 2.85% on VSS (19.9 mV, at a memory clock buffer of `u_dec1`) | r17f |
 | Power | reported | 74.11 mW on the workload at TT | r17f |
-| Idle power | at most 15% of the workload's | see `runs/r17_release_candidate.rst` | r17f |
+| Idle power | at most 15% of the workload's | 12.13% of the standard-cell power | r17f |
 | Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes | r17f |
 | Flip latency | at most 4 cycles | 4, measured at the ports | r17f |
 | Die area | at most 29,000 um2 | 178.038 x 142.830 um, 25,429 um2; core 24,741 um2; utilization 50% | r17f |
