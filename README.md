@@ -171,7 +171,8 @@ lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check, and the model tests include the handoff equivalence test. On a
 clean clone with an empty HOME and an empty build folder it passed in
-15 min 35 s at a70fc94, on five cores beside r17. The flow
+15 min 35 s at a70fc94, on five cores beside r17, and in 12 min 31 s
+at 04e4175 on seven cores. The flow
 stages are make targets:
 
 | Target | Result |
