@@ -394,6 +394,245 @@ set handle [open $report_dir/cts_scan_ends.txt w]
 puts $handle [join [concat $end_report [list "scan chain ends moved: $moves"]] \n]
 close $handle
 
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Sign-off holds every core_clk register on a port path within 5% of the
+# period of the mean arrival, at every corner (44.45 ps). On r17's final
+# parasitics at SS the ungated root's registers by the clock pin came
+# 45.7 ps early (u_core_reset/reset_stage3, a chain's first flop;
+# u_core_reset/reset_port; u_ingress's accepted, beat_valid and beat_last),
+# while 63 of the host and fallback output registers at the east pins came
+# 40 to 43.8 ps late, so those registers spread wider than the window
+# itself. Here, on the tree just built, three steps act on them:
+#  - a chain's first flop, whose scan input is a port, moves like its last:
+#    the chain starts instead on the flop nearest the mean;
+#  - while the latest port register lies more than port_register_late
+#    after the mean, a branch that holds no port register (the decode
+#    branch) takes a buffer ahead of its gate, which moves the mean later;
+#  - a port register more than port_register_early before the mean takes
+#    a buffer ahead of its clock pin, one per clock net, until it is within.
+# The estimate here is not the routed one: on r17's placement the port
+# registers lay from -53.1 to +43.9 ps of the mean on this stage's estimate
+# (trial t18) and from -45.7 to +43.8 ps on r17's final parasitics, so the
+# early limit here is 40 ps and the late one 30 ps.
+
+# Registers on a port path: data pins (D, SI) reached from a data input
+# through logic, and registers that reach an output through logic. The
+# clocks, resets and scan controls are no data ports.
+proc port_register_instances {} {
+    set block [ord::get_db_block]
+    set found {}
+    array set seen {}
+    set stack {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getName] in $::port_register_exclude} continue
+        lappend stack [list [$bterm getIoType] $net]
+    }
+    while {[llength $stack]} {
+        lassign [lindex $stack end] direction net
+        set stack [lrange $stack 0 end-1]
+        if {[info exists seen($direction,[$net getName])]} continue
+        set seen($direction,[$net getName]) 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set sequential [expr {[$inst findITerm CLK] ne "NULL"}]
+            if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+                if {$sequential} {
+                    if {[[$iterm getMTerm] getName] in {D SI} && ![string match ICG* [$master getName]]} {
+                        dict set found [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend stack [list INPUT [$other getNet]] }
+                }
+            } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+                if {$sequential} {
+                    if {![string match ICG* [$master getName]]} { dict set found [$inst getName] $inst }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend stack [list OUTPUT [$other getNet]] }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# {inst {corner offset_ps}} of each core_clk port register, and the mean
+# arrival of all core_clk registers by corner, in ::port_means
+proc port_register_offsets {instances} {
+    array unset ::branch_of
+    set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set means {}
+    dict for {pin corners} $arrivals {
+        dict for {corner time} $corners { dict lappend means $corner $time }
+    }
+    set ::port_means [dict map {corner values} $means { mean $values }]
+    set by_inst {}
+    dict for {pin corners} $arrivals {
+        dict set by_inst [[sta::sta_to_db_pin $pin] getInst] $corners
+    }
+    set offsets {}
+    foreach inst $instances {
+        if {![dict exists $by_inst $inst]} continue
+        dict for {corner time} [dict get $by_inst $inst] {
+            dict set offsets $inst $corner [expr {($time - [dict get $::port_means $corner]) * 1e12}]
+        }
+    }
+    return $offsets
+}
+
+# Earliest and latest offset over the corners
+proc offset_range {offsets} {
+    set low 0.0
+    set high 0.0
+    dict for {inst corners} $offsets {
+        foreach value [dict values $corners] {
+            set low [expr {min($low, $value)}]
+            set high [expr {max($high, $value)}]
+        }
+    }
+    return [list $low $high]
+}
+
+proc port_report {offsets label} {
+    lassign [offset_range $offsets] low high
+    set line [format "%s: %d core_clk port registers from %.1f to %.1f ps of the mean arrival" \
+        $label [dict size $offsets] $low $high]
+    puts $line
+    lappend ::port_lines $line
+}
+
+set port_lines {}
+set port_instances [port_register_instances]
+estimate_parasitics -placement
+set offsets [port_register_offsets $port_instances]
+port_report $offsets "before"
+if {[dict size $offsets] == 0} { error "no core_clk register on a port path" }
+
+# Branches that hold port registers
+set port_branches {}
+foreach inst $port_instances {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set port_branches [clock_branch [$iterm getNet]] 1 }
+}
+
+# Chain starts. The first flop's SI hangs on the scan input's net; the flop
+# nearest the mean takes that net, and the old first flop follows it.
+proc worst_offset {offsets inst} {
+    set worst 0.0
+    foreach value [dict values [dict get $offsets $inst]] { set worst [expr {max($worst, abs($value))}] }
+    return $worst
+}
+set starts 0
+dict for {chain entries} $chain_flops {
+    set flops [lmap entry [lsort -integer -index 0 [lmap entry $entries {
+        list [scan_property [lindex $entry 1] scan_position] [lindex $entry 1]
+    }]] {lindex $entry 1}]
+    set first [lindex $flops 0]
+    if {![dict exists $offsets $first] || [llength $flops] < 3} continue
+    set first_offset [worst_offset $offsets $first]
+    if {$first_offset <= $scan_end_offset} continue
+    # The flop nearest the mean among the chain's others but its end, on a
+    # branch that holds port registers already
+    set candidates {}
+    foreach inst [lrange $flops 1 end-1] {
+        if {[dict exists $port_branches [clock_branch [[$inst findITerm CLK] getNet]]]} { lappend candidates $inst }
+    }
+    set best ""
+    set best_offset 0
+    set candidate_offsets [port_register_offsets $candidates]
+    foreach inst $candidates {
+        if {![dict exists $candidate_offsets $inst]} continue
+        set off [worst_offset $candidate_offsets $inst]
+        if {$best eq "" || $off < $best_offset} {
+            set best $inst
+            set best_offset $off
+        }
+    }
+    if {$best eq "" || $best_offset >= $first_offset} continue
+    set index [lsearch -exact $flops $best]
+    set next [lindex $flops [expr {$index + 1}]]
+    set head [[$first findITerm SI] getNet]
+    set before [[$best findITerm SI] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $before
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect $head
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect [output_net $best]
+    odb::dbIntProperty_setValue [odb::dbIntProperty_find $best scan_position] \
+        [expr {[scan_property $first scan_position] - 1}]
+    incr starts
+    set line [format "scan chain %s started on %s, %.1f ps from the mean arrival; now on %s, %.1f ps" \
+        $chain [$first getName] $first_offset [$best getName] $best_offset]
+    puts $line
+    lappend port_lines $line
+}
+lappend port_lines "scan chain starts moved: $starts"
+set port_instances [port_register_instances]
+estimate_parasitics -placement
+set offsets [port_register_offsets $port_instances]
+port_report $offsets "after the chain starts"
+
+set free_gates {}
+foreach name $branch_gate_names {
+    if {![dict exists $port_branches $name]} { lappend free_gates $name }
+}
+lappend port_lines "branches without port registers: [expr {[llength $free_gates] ? $free_gates : {none}}]"
+set centre 0
+while {$centre < $port_centre_buffers && [llength $free_gates]} {
+    lassign [offset_range $offsets] low high
+    if {$high <= $port_register_late} break
+    foreach name $free_gates {
+        insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $name/CLK] -location $root_location \
+            -buffer_name centre_[string map {/ _} $name]_$centre
+    }
+    incr centre
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $port_instances]
+    port_report $offsets "after $centre centring buffer(s)"
+}
+
+# Early port registers, by clock net
+set delays 0
+for {set step 0} {$step < $port_delay_buffers} {incr step} {
+    set early {}
+    dict for {inst corners} $offsets {
+        foreach value [dict values $corners] {
+            if {$value < -$port_register_early} {
+                dict lappend early [[[$inst findITerm CLK] getNet] getName] $inst
+                break
+            }
+        }
+    }
+    if {![dict size $early]} break
+    dict for {net insts} $early {
+        lassign [[lindex $insts 0] getLocation] x y
+        insert_buffer -buffer_cell $cts_buffer \
+            -load_pins [lmap inst $insts {get_pins [$inst getName]/CLK}] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name port_clock_delay_[incr delays]
+        lappend port_lines "port_clock_delay_$delays ahead of [join [lmap inst $insts {$inst getName}] {, }]"
+    }
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $port_instances]
+    port_report $offsets "after delay step [expr {$step + 1}]"
+}
+lappend port_lines "centring buffers: $centre per free branch; port clock delay buffers: $delays"
+puts [lindex $port_lines end]
+set handle [open $report_dir/cts_port_registers.txt w]
+puts $handle [join $port_lines \n]
+close $handle
+legalize
+
 estimate_parasitics -placement
 report_scan_enable cts
 

@@ -161,6 +161,16 @@ set balance_tolerance   10
 # A scan chain's last flop further than this from the mean clock arrival (ps)
 # gives its place to the chain's reset flop nearest the mean
 set scan_end_offset     10
+# Registers on a port path (see flow/cts.tcl, Port registers), on this
+# stage's estimate: the earliest offset from the mean arrival (ps) that a
+# port register keeps without a delay buffer ahead of its clock pin, and the
+# latest before a branch without port registers is delayed to move the mean
+set port_register_early 40
+set port_register_late  30
+set port_centre_buffers 1
+set port_delay_buffers  4
+# Ports that carry no data: clocks, resets and scan controls
+set port_register_exclude {clk hclk rst_n ahb_hresetn scan_en scan_mode}
 # Largest fan-out that repair leaves on a signal net
 set max_fanout          32
 set setup_margin        0
