@@ -597,10 +597,12 @@ Every flop is on a scan chain except the two asynchronous-clear flops of the
 core reset synchronizer, which have no scan equivalent on this kit. Chains
 never mix clocks. Every chain ends on a flop with a synchronous reset and
 never on a synchronizer's first stage, so each ``scan_out`` is known after
-reset in functional mode. The last flop of a chain drives a port, so its
-clock arrival counts among the port registers': once the tree is built, a
-chain whose last flop lies more than 10 ps from the mean arrival at either
-corner ends instead on its reset flop nearest the mean. There are eight chains: ``scan_in[6:0]`` and
+reset in functional mode. The first flop of a chain takes a port and the
+last drives one, so their clock arrivals count among the port registers':
+once the tree is built, a chain whose last flop lies more than 10 ps from
+the mean arrival at any corner ends instead on its reset flop nearest the
+mean, and a chain whose first flop lies that far starts instead on the flop
+nearest the mean among those of the branches that hold port registers. There are eight chains: ``scan_in[6:0]`` and
 ``scan_out[6:0]`` on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]``
 on ``ahb_clk``. The scan ports stand in the RTL with ``scan_out`` tied low,
 and the flow replaces and stitches the flops. Shift mode is ``scan_en`` and
@@ -916,7 +918,19 @@ budget's assumptions by that much.
 
 At every corner the clock of each register on a port path must arrive within
 5% of the period (44 ps) or 30 ps of the mean arrival. This limits how far
-the branch gates may move their insertion delay.
+the branch gates may move their insertion delay. The registers on port
+paths, 467 on ``core_clk``, are mostly the 128 hard-read data registers and
+the output registers of both streams, with the ingress registers behind
+``hr_valid`` and ``hr_last``, the scan chains' first and last flops and the
+core reset's ``reset_port``, which reaches outputs through logic. They lie on the ungated root and in the ingress and handoff branches, and
+spread wider than the window if nothing is done: the root's registers by
+the clock pin come early and the stream outputs at the east pins late. Once
+the branches are balanced, the tree stage therefore moves chain starts as
+section 8 gives, delays the decode branch, the one without port registers,
+by a buffer ahead of its gate while the latest port register lies more than
+30 ps after the mean on the stage's estimate (which moves the mean later),
+and puts a buffer ahead of the clock pins of any port register more than
+40 ps before it.
 
 12.3 Hold
 ---------

@@ -115,8 +115,12 @@ global placement 297 s, placement 118 s, clock trees 798 s, global route
 - Port-register skew at SS: 45.7 ps against 44.45 ps in r17f. The ungated
   root branch spreads 87.6 ps at SS (r16: 63.3 ps), and the first flop of
   scan chain 5 (`u_core_reset/reset_stage3`), a port register through
-  `scan_in[5]`, takes its clock earliest. The tree stage moves chain ends
-  toward the mean arrival but not chain starts. Not changed.
+  `scan_in[5]`, takes its clock earliest. The tree stage moved chain ends
+  toward the mean arrival but not chain starts. Since 167cdef it moves
+  chain starts too, delays the decode branch, which holds no port
+  register, to move the mean later, and buffers the clock pins of port
+  registers more than 40 ps early (trial on r17's placement:
+  `runs/t18_port_registers.rst`); r19, a make of 167cdef, is running.
 - The clock pin now lies under the south memory pair's west macro
   (`u_dec0`), because the die grew by 2.7 um and the pins stay centred,
   and the tree stage legalised `u_gate_ingress/u_icg` 79.8 um from the
@@ -182,7 +186,7 @@ stages are make targets:
 | `make gpl` | `build/bfd/3_1_gpl.odb`, global placement with stitched scan chains |
 | `make place` | `build/bfd/3_2_place.odb`, electrical repair and detailed placement |
 | `make place-report` | timing, congestion and the layout picture in `build/bfd/reports/` |
-| `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends by clock arrival), then repair at SS and FF in a second session; global route with repair; detailed route, which fails the stage if the router leaves a violation |
+| `make cts`, `make grt`, `make route` | clock trees (memory clock buffers, branch balance, scan chain ends and starts by clock arrival, port registers near the mean arrival), then repair at SS and FF in a second session; global route with repair; detailed route, which fails the stage if the router leaves a violation |
 | `make eco` | `build/bfd/5_3_eco.odb`: up to two rounds of slew, setup and hold repair, each on parasitics extracted after the last round's route, which routes every signal net again from the global route's guides and keeps the clock nets' wires; the route fails the stage if it leaves a violation |
 | `make final`, `make gds` | fill, database, DEF, netlist, SPEF and SDC per mode, and the GDS |
 | `make views` | hand-off views in `build/bfd/views/`: LEF, Liberty at SS and FF, each corner's mean clock arrival, netlist, SPEF, SDC per mode, GDS |
