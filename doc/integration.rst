@@ -19,10 +19,10 @@ sink and an AHB-Lite master. Ports and registers are given in the interface
 description and behaviour in the specification.
 
 Figures below are prefixed with the run whose views they were read from.
-They come from r13, the run of Release 1.0: its final database, the views
-that ``make views`` wrote from it (with the view script of the release
-commit) and the read-back by ``make integration``, which loads the views
-in a chip top that holds the four instances, at one corner per session.
+They come from r19, the run of Release 1.1: its final database, the views
+that ``make views`` wrote from it in the same make and the read-back by
+``make integration``, which loads the views in a chip top that holds the
+four instances, at one corner per session.
 
 2 Outline and Placement
 =======================
@@ -33,15 +33,17 @@ together, from the abstract view.
 ================================ ==========================================
 Item                             Value
 ================================ ==========================================
-Outline of one instance          r13: 175.662 x 140.940 um (24,758 um2)
-Four instances                   r13: 99,031 um2 without halos
+Outline of one instance          r19: 178.038 x 142.830 um (25,429 um2)
+Four instances                   r19: 101,717 um2 without halos
 Blocked layers                   M1 to M9 over the whole outline
 Placement halo                   2 um on every side
 ================================ ==========================================
 
 The macro uses M1 to M7 for its cells and signals and M8 and M9 for its
 grid, and the abstract view obstructs every layer, so no chip wire or via
-may cross an instance. The 2 um halo matches the halo that the macro keeps
+may cross an instance. The obstructions stop at y 141.953 um (r19), 0.88 um
+short of the north edge, where the macro has no shape; the chip should
+keep that strip clear as well. The 2 um halo matches the halo that the macro keeps
 around its own memories and leaves the ends of the chip's rows for tap
 cells. Pins are reached from outside the outline on their own layer.
 
@@ -57,33 +59,31 @@ Every signal pin is a 0.4 um deep rectangle at the die edge, on the layer
 given below. The table below gives the edges.
 
 ================== ===================== ===== ===== =============================
-Edge               Ports                 Pins  Layer Span and pitch (r13)
+Edge               Ports                 Pins  Layer Span and pitch (r19)
 ================== ===================== ===== ===== =============================
 West               ``hr_``, bit 0 of     131   M6    y 1.10 to 134.22 um,
                    ``hr_data`` at the                1.024 um
                    south
-East, north half   ``host_``             163   M6    y 72.53 to 134.74 um,
+East, north half   ``host_``             163   M6    y 73.42 to 135.63 um,
                                                      0.384 um
 East, south half   ``fb_``               163   M6    y 3.09 to 65.30 um,
                                                      0.384 um
-South              ``ahb_``, clocks,     108   M5    x 35.82 to 138.54 um,
+South              ``ahb_``, clocks,     108   M5    x 36.30 to 139.02 um,
                    resets, ``scan_``                 0.960 um
 ================== ===================== ===== ===== =============================
 
 The pins are 32 nm wide on M6 and 24 nm wide on M5, one track each. On the
 south edge ``rst_n``, ``clk``, ``hclk`` and ``ahb_hresetn`` sit together at
-x 118.38 to 121.26 um (r13), so the chip's clock tree reaches both clocks at
+x 118.86 to 121.74 um (r19), so the chip's clock tree reaches both clocks at
 one point. The west edge should face the channel data path and the east
 edge the host side. The fallback decoder can lie across the die, which its
 larger budget in section 5 allows.
 
-Release 1.0 puts each stream's valid and ready pins at the south end of
-the stream's pins. The design after it puts them between data bits 79
-and 80, near the middle, because the ready input reaches every output
-register of its port, and drives every data, last and status output
-straight from a register beside its pin. Those views have not been
-released. The read-back of the candidate's views (r17f) is given in the
-r17 run record.
+Each stream's valid and ready pins sit between data bits 79 and 80, near
+the middle of the stream's pins, because the ready input reaches every
+output register of its port, and every data, last and status output is
+driven straight from a register beside its pin. Release 1.0 had them at
+the south end of the stream's pins.
 
 4 Clocks
 ========
@@ -107,30 +107,29 @@ corner, the mean clock arrival at the macro's registers
 (``bfd_top_ss.arrival`` and ``bfd_top_ff.arrival``). Like the Liberty
 view, it counts from the clock pin with no driver in front of it: the
 macro's own sign-off, whose SDC drives each clock port with a
-``BUFx4_ASAP7_75t_L``, reads a mean 25.0 ps later for ``clk`` and 18.1 ps
-later for ``hclk`` at SS (449.3 and 175.0 ps on r13,
-``runs/r13_clock_reference.rst``).
+``BUFx4_ASAP7_75t_L``, reads a mean 16.5 ps later for ``clk`` and 16.0 ps
+later for ``hclk`` at SS (478.7 and 174.0 ps on r19).
 
 The table below gives the insertion delay of the rising edge, in ps.
 
 ========= ====== ============= ============= ============== ================
-Pin       Corner Minimum (r13) Maximum (r13) Midpoint (r13) Mean arrival
-                                                            (r13)
+Pin       Corner Minimum (r19) Maximum (r19) Midpoint (r19) Mean arrival
+                                                            (r19)
 ========= ====== ============= ============= ============== ================
-``clk``   SS     385.2         487.5         436.4          424.3
-``clk``   FF     234.3         293.4         263.9          258.1
-``hclk``  SS     139.9         170.0         155.0          156.9
-``hclk``  FF     84.4          104.2         94.3           94.3
+``clk``   SS     401.4         505.2         453.3          462.2
+``clk``   FF     243.3         303.4         273.3          280.2
+``hclk``  SS     144.1         174.6         159.3          158.0
+``hclk``  FF     86.7          105.0         95.9           95.1
 ========= ====== ============= ============= ============== ================
 
 The chip should balance its registers against the midpoint of the Liberty
 clock tree paths (section 5 gives the slack at both points). The core
-clock's midpoint lies 12 ps (SS) and 6 ps (FF) after the mean arrival.
+clock's midpoint lies 8.9 ps (SS) and 6.9 ps (FF) before the mean arrival.
 
-The macro's own sign-off of r13 places every core port register within
-24.0 ps of their mean arrival at SS (17.2 ps at TT, 13.1 ps at FF), against
+The macro's own sign-off of r19 places every core port register within
+36.6 ps of the mean arrival at SS (26.0 ps at TT, 20.0 ps at FF), against
 the 44.45 ps that the specification allows, and the fabric port registers
-within 13.3 ps. The macro's own timing covers these offsets.
+within 12.8 ps. The macro's own timing covers these offsets.
 
 5 Port Timing
 =============
@@ -165,51 +164,42 @@ Balanced at the Liberty midpoint:
 
 =============================== ========== ========= ========== =========
 Port group                      Setup SS   Hold SS   Setup FF   Hold FF
-                                (r13)      (r13)     (r13)      (r13)
+                                (r19)      (r19)     (r19)      (r19)
 =============================== ========== ========= ========== =========
-hard-read inputs                70.0       116.5     253.6      58.6
-``hr_ready``                    85.4       327.1     246.8      190.3
-host outputs and ``host_ready`` 11.3       108.4     197.2      53.8
-fallback outputs and            4.4        128.6     175.9      74.1
+hard-read inputs                153.3      121.8     312.3      65.0
+``hr_ready``                    136.7      271.0     273.8      165.4
+host outputs and ``host_ready`` 144.5      72.6      274.8      30.4
+fallback outputs and            72.3       68.6      212.0      29.2
 ``fb_ready``
-AHB                             1,352.3    53.1      1,636.4    22.9
-scan                            148.9      76.9      269.0      32.5
+AHB                             1,363.8    63.9      1,649.5    26.9
+scan                            110.6      81.6      256.9      34.8
 =============================== ========== ========= ========== =========
 
 Balanced at the mean arrival:
 
 =============================== ========== ========= ========== =========
 Port group                      Setup SS   Hold SS   Setup FF   Hold FF
-                                (r13)      (r13)     (r13)      (r13)
+                                (r19)      (r19)     (r19)      (r19)
 =============================== ========== ========= ========== =========
-hard-read inputs                82.1       104.4     259.4      52.9
-``hr_ready``                    73.3       339.2     241.0      196.1
-host outputs and ``host_ready`` -0.8       96.4      191.4      48.0
-fallback outputs and            -7.7       116.6     170.1      68.3
+hard-read inputs                144.4      130.7     305.4      71.9
+``hr_ready``                    145.6      262.1     280.7      158.5
+host outputs and ``host_ready`` 153.4      63.7      268.0      23.6
+fallback outputs and            81.2       59.7      218.9      22.3
 ``fb_ready``
-AHB                             1,354.2    55.0      1,636.3    22.9
-scan                            136.8      78.9      263.2      32.4
+AHB                             1,362.4    62.6      1,648.8      26.1
+scan                            119.5      80.2      263.7      34.0
 =============================== ========== ========= ========== =========
 
-At the midpoint every group meets its budget at SS and FF, the closest
-being the fallback data outputs at SS (``fb_data[89]``, 4.4 ps) and the AHB
-write data into the macro at FF (``ahb_hwdata[20]``, 22.9 ps of hold). At
-the mean arrival the host and fallback outputs miss setup at SS by 0.8 and
-7.7 ps. The macro's own sign-off of r13 meets every port with at least
-17.9 ps of output setup at SS (``fb_data[89]``, from ``u_handoff/fb_read``)
-and 60.2 ps of output hold at FF. Most of the difference, read from r13's
-reports (``runs/r13_clock_reference.rst``): sign-off counts an output budget from
-one reference register near the mean arrival, taken at its late clock
-arrival, which for ``fb_data[89]`` at SS lies 30.3 ps after the mean; the
-read-back counts from the mean itself. Launch and capture share only the
-clock port, so no shared-path credit enters. Counted from the mean itself
-in the macro's own timing, the host and fallback outputs of r13 miss setup
-at SS by 5.8 and 12.5 ps: a chip that balances at the mean should take
-6 and 13 ps less outside time on those outputs than the table gives, or
-balance at the midpoint, as section 4 advises.
-The input figures are optimistic (section 11). Balancing at the
-midpoint instead of the mean moves the budgets by 12 ps at SS, within the
-24 ps spread of the port registers about their mean.
+At both balance points every group meets its budget at SS and FF. The
+closest are the fallback valid output at SS (``fb_valid``, 72.3 ps with
+the chip's registers at the midpoint) and the hold of ``fb_status[19]`` at
+FF (22.3 ps at the mean). In the macro's own timing, counted from the mean
+arrival itself, every group keeps at least 77.4 ps of setup at SS
+(``fb_valid``), against the 44 ps that the specification requires, so a
+chip that balances at either point can use the outside time of the table
+above. The input figures are optimistic (section 11). Balancing at the
+midpoint instead of the mean moves the budgets by 9 ps at SS, within the
+36.6 ps spread of the port registers about their mean.
 
 6 Resets
 ========
@@ -247,7 +237,7 @@ codeword on the fallback port as 144 beats, in the order of arrival. Only
 one output port has its valid set at a time, so a sink that holds its ready
 at 0 also stalls the other port and, once both channel banks are full, the
 hard-read stream. The sustained rate must be at least one codeword per 446
-core cycles (specification, section 11), and the bench of r13's sign-off
+core cycles (specification, section 11), and the bench of r19's sign-off
 sustains one per 379.31 cycles in simulation with both ready inputs at 1.
 
 8 AHB-Lite Slave
@@ -279,13 +269,13 @@ vertical M9 straps of its grid. The chip's M9 straps must land on them.
 The table below gives the pins.
 
 ===== ============== ============= ============ =========================
-Net   Straps (r13)   Width         Pitch (r13)  First strap from the west
+Net   Straps (r19)   Width         Pitch (r19)  First strap from the west
 ===== ============== ============= ============ =========================
-VDD   16             1.6 um        10.8 um      8.38 um (r13)
-VSS   16             1.6 um        10.8 um      2.98 um (r13)
+VDD   16             1.6 um        10.8 um      8.38 um (r19)
+VSS   17             1.6 um        10.8 um      2.98 um (r19)
 ===== ============== ============= ============ =========================
 
-The straps run from y 1.07 to 139.87 um (r13). The r13 views carry the
+The straps run from y 1.07 to 141.76 um (r19). The r19 views carry the
 grid of the specification, section 13.3, with each net at 10.8 um and the
 two nets alternating every 5.4 um. The Liberty views list ``VDD`` and
 ``VSS`` as plain input pins, and the chip netlist should connect them as
@@ -305,18 +295,19 @@ One instance                 77.1       109.6
 Four instances               308.4      438.4
 ============================ ========== ============
 
-The sign-off of r13 gives 73.7 mW for one instance at TT on the workload.
+The sign-off of r19 gives 74.2 mW for one instance at TT on the workload.
 The macro's own static drop, measured from its M9 straps, must be added to
 the chip's grid drop. The specification, section 13.3, expects 12.7 mV on
 ``VDD`` and 12.2 mV on ``VSS`` (1.8% and 1.7% of the supply) with its grid,
-against a limit of 3% (21 mV) for the macro. The r13 layout drops 16.4 mV
-on ``VDD`` (2.34%, at the ingress branch gate) and 19.4 mV on ``VSS``
-(2.76%, at a clock buffer of the history memory ``u_his0``), within the
-limit but above the expected figures. The chip's IR budget should allow
-19.4 mV inside each instance. ``doc/images/bfd_ir_r13.png`` maps the drop.
+against a limit of 3% (21 mV) for the macro. The r19 layout drops 17.6 mV
+on ``VDD`` (2.51%, at the clock buffer ahead of the decode branch gate) and
+20.0 mV on ``VSS`` (2.85%, at a clock buffer of the decision memory
+``u_dec1``), within the limit but above the expected figures. The chip's
+IR budget should allow 20.0 mV inside each instance.
+``doc/images/bfd_ir_r19.png`` maps the drop.
 
 With both clocks running and no codeword in flight, the standard cells of
-r13 draw 11.84% of their power on the workload (1.719 against 14.513 mW at
+r19 draw 12.34% of their power on the workload (1.851 against 15.006 mW at
 TT); the memories' fixed power is not part of that ratio.
 
 10 Test
@@ -330,15 +321,15 @@ flops of the core reset synchronizer are not scanned.
 The table below gives the chains.
 
 ========== ================= ============ ==========================
-Chain      Ports             Clock        Flops (r13)
+Chain      Ports             Clock        Flops (r19)
 ========== ================= ============ ==========================
-0 to 6     ``scan_in[6:0]``, ``clk``      792 or 793 each, 5,546 in all
+0 to 6     ``scan_in[6:0]``, ``clk``      836 or 837 each, 5,858 in all
            ``scan_out[6:0]``
 7          ``scan_in[7]``,   ``hclk``     393
            ``scan_out[7]``
 ========== ================= ============ ==========================
 
-At 100 MHz the longest chain loads in 7.93 us (r13). Each ``scan_out`` is
+At 100 MHz the longest chain loads in 8.37 us (r19). Each ``scan_out`` is
 driven by a reset flop, so it is known after reset in functional mode, but
 its value has no meaning outside scan test.
 
@@ -363,22 +354,24 @@ SDC         one file for each mode (``func`` and ``shift``)
 
 Each Liberty view is made from the functional SDC without its driving
 cell, because the chip counts its own drivers. The model carries no OCV
-(its latest clock tree path at SS is 487.5 ps, where the macro with its
-own 5% derate reads 511.9 ps), so the chip applies its own derate to
+(its latest clock tree path at SS is 505.2 ps, where the macro with its
+own 5% derate reads 530.4 ps), so the chip applies its own derate to
 the macro's arcs, as the read-back does. That derate scales the
 clock-to-output arcs but not the setup and hold arcs of the inputs, so
-input slack at the top reads optimistic: in r13 the hard-read inputs show
-70.0 to 82.1 ps of setup at SS at the top against 5.9 ps in the macro's
-own sign-off (``hr_valid`` to ``u_ingress/discarding``). Each
+input slack at the top reads optimistic: in r19 the hard-read inputs show
+144.4 to 153.3 ps of setup at SS at the top against 98.7 ps in the macro's
+own timing counted from the mean arrival (``hr_valid`` to
+``u_ingress/discarding``). Each
 clock-to-output arc holds the latest arrival only, and the scan shift mode
 has no Liberty view.
 
 The model sessions read the final SPEF after renaming, in the session
-only, the 2,000 cells and nets that repair and the tree added inside the
-ingress unit's nested synthesis scopes: their names hold an escaped
-divider that the timer's SPEF reader drops, and without the renaming 1,005
-drivers had no parasitics in r13's model sessions. With it 5 have none and
-none has only some. The SPEF view holds those names as the netlist does;
+only, any cell or net that repair and the tree added inside the ingress
+unit's nested synthesis scopes: such names hold an escaped divider that
+the timer's SPEF reader drops, and without the renaming 1,005 drivers had
+no parasitics in r13's model sessions (2,000 names renamed). In r19's
+sessions no name needed it, 5 drivers have no parasitics and none has
+only some. The SPEF view holds those names as the netlist does;
 a chip flow that reads it with OpenROAD should check the annotation
 (``report_parasitic_annotation``).
 

@@ -39,6 +39,10 @@ r16  2026-12-26 9e8a29b 64        sign-off     +19.6     0.0        +1.5 FF  0  
 r17  2026-12-26 a70fc94 64        global route +0.4      0.0        +10.0 FF 0         0       58,388, 50%
 r17t 2026-12-26 a70fc94 64        route        --        --         --       0         0       58,388, 50%
 r17f 2026-12-27 a0c726d 64        sign-off     +9.2      0.0        +10.5 FF 0         0       58,730, 50%
+r18  2026-12-27 a0c726d 64        tree stage   --        --         --       --        --      58,263, 50%
+r19  2026-12-27 167cdef 64        global route +1.4      0.0        +10.0 FF 0         0       58,749, 50%
+r19  2026-12-27 167cdef 64        sign-off     +8.2      0.0        +7.3 FF  0         0       59,285, 51%
+r19t 2026-12-27 167cdef 64        route        --        --         --       0         0       58,749, 50%
 ==== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
@@ -75,6 +79,11 @@ the tree.
 r17 Release Candidate: Output Registers and a Repeatable Flow is the make
 that failed on its scan-enable net names, with r17f, its database checked
 by hand with the names fixed, and r17t, its twin through detailed route.
+r18 ran a0c726d from a clean clone through the tree stage and was
+stopped. t18 Port Registers Near the Mean Clock Arrival tries the tree
+stage's port-register steps on r17's placement, and r19 Release 1.1 is the
+make of 167cdef that makes the release, with r19t, its twin through
+detailed route.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

@@ -11,34 +11,33 @@ clock `hclk` (`ahb_clk`) at 250 MHz. The macro holds seven memories: two
 channel banks and the handoff buffer (`fakeram_256x128`), and the decision
 and history working memories (`fakeregfile_128x64`).
 
-Release 1.0, r13's final database, is the release. No commit's `make`
-rebuilds it, because the flow changed after it, and it is not rebuilt.
-Release 1.1 is not made. Its candidate r17 (`runs/r17_release_candidate.rst`),
-one uninterrupted `make signoff NUM_THREADS=10` in a clean clone of
-a70fc94 with an empty build folder, ran from synthesis to the views, and
-its sign-off then found a final netlist that did not compile: the
-scan-enable tree gave 336 nets the names of their buffers. a0c726d fixes
-the names and makes every stage refuse such a database, but no make has
-run it to the end. With the names fixed by hand on r17's ECO database
-(r17f, not a make of record), the sign-off passes every check but two:
-the port-register skew at SS, 45.7 ps against 44.45 ps on 4 of 467
-registers of the ungated root, and the record, whose figures the change
-moved by more than 2%. The figures below are r17f's unless a row says
-otherwise.
+Release 1.1 is r19: one uninterrupted `make signoff NUM_THREADS=10` in a
+clean clone of 167cdef with an empty build folder, an empty HOME and no
+stage run by hand, which ended with SIGNOFF PASS, the own checks passed and
+the views read back in the four-instance top without a miss. On its build
+folder `signoff run signoff/bfd.toml --record` and then `--release`, with
+the lock in place, gave SIGNOFF PASS with the release bars: 29 checks
+passed, the lock and the record among them (`runs/r19_release.rst`).
+The record run started once the GDS stage had passed, so the make's own
+sign-off run compared its figures with the record that run had just
+written into the same clone; against the commit's record, which held r16's
+figures, that one check would have failed. Release 1.0 was r13's final database, made by a make that was started
+four times under an earlier flow, and it is not rebuilt. Every figure below
+is r19's unless a row says otherwise.
 
-![Layout of run r17](doc/images/bfd_final_r17.png)
+![Layout of run r19](doc/images/bfd_final_r19.png)
 
-The picture shows the GDS of r17f on M3 to M7 (178.0 x 142.8 um), drawn
+The picture shows the GDS of r19 on M3 to M7 (178.0 x 142.8 um), drawn
 by `flow/gds_image.py` in the GDS stage: the channel banks at the west
 with the initial-syndrome rows above and below them, the decode band in
 the middle, the working memories at the band's north and south edges and
-the handoff buffer at the east. Below it, r17f's static drop (VDD left,
+the handoff buffer at the east. Below it, r19's static drop (VDD left,
 VSS right; blue none to red 3%), drawn by `scripts/ir_map.py` from the
-drop files of its sign-off run.
+drop files of the make's sign-off run.
 
-![Static drop of run r17](doc/images/bfd_ir_r17.png)
+![Static drop of run r19](doc/images/bfd_ir_r19.png)
 
-What changed after Release 1.0 and r16, all of it through r17:
+What changed after Release 1.0:
 
 - Every data, last and status output of the host and fallback streams is
   a register of its own, which the ready input loads with a staying or a
@@ -48,16 +47,22 @@ What changed after Release 1.0 and r16, all of it through r17:
   in the middle of its pins. The stream budgets in the functional SDC
   carry 44 ps beyond the specification's. Counted from the mean clock
   arrival, the host and fallback outputs went from +8.6 and -11.2 ps
-  (r16) to +93.0 and +83.1 ps.
+  (r16) to +116.7 and +77.4 ps.
+- The tree stage keeps the 467 registers on port paths near the mean
+  clock arrival: it moves scan chain starts as well as ends, delays the
+  decode branch, which holds no port register, by one buffer, and buffers
+  the clock pins of port registers that come more than 40 ps early
+  (`runs/t18_port_registers.rst`). The port-register skew at SS went from
+  45.7 ps (r17f, over the 44.45 ps limit) to 36.6 ps.
 - `scan_en` is distributed by a buffer tree that placement builds, and
   the branch gates' test enables get a branch of their own in the tree
   stage (`flow/scan_enable_tree.tcl`). Its worst slew on the final
-  parasitics at SS fell from 312.2 to 120.4 ps.
+  parasitics at SS fell from 312.2 ps (r16, on a test enable) to 117.6 ps.
 - The memory clock pins hang two tree buffers above their nearest leaf,
   which took the tree stage's hold buffers at the memory inputs from 2,628
-  to 1,398 (`runs/t17_hold_buffers.rst`). The logs of r13 and r15 had
-  printed 2,756 and 4,507 hold buffers where the databases held 6,557 and
-  7,178, so the count never grew by 2.5 times.
+  (r16) to 1,442 (`runs/t17_hold_buffers.rst`). The logs of r13 and r15
+  had printed 2,756 and 4,507 hold buffers where the databases held 6,557
+  and 7,178, so the count never grew by 2.5 times.
 - The floorplan removes the scan swap's tie nets in the order found, and
   the tree stage's repair session no longer mirrors cells. Both had made
   runs of one netlist part (`runs/t15_repeat_trials.rst`).
@@ -69,69 +74,63 @@ What changed after Release 1.0 and r16, all of it through r17:
 
 ## Targets and results
 
-Every figure below comes from r17f, the database of r17's make with the
-336 net names fixed by hand and the final and GDS stages, the sign-off
-run, the own checks and the read-back run on it from a0c726d. The stage
-times and the repeatability figures are r17's own.
+The figures come from r19: its make's sign-off run, own checks, read-back
+and logs, and the tree stage's and final stage's reports. The release run
+reported the same figures and items, but for the lock and its own paths.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Setup, func | 889 ps at SS, TT, FF | +9.2 / +83.5 / +122.7 ps (SS: `u_ingress/beat_valid` to `u_ingress/u_rom/shift[9]`); port outputs +71.6 / +148.7 / +193.1 ps | r17f |
-| Hold, func and shift | 0 at SS, TT, FF; 5 ps at FF for the chip top | +26.5 / +16.8 / +10.5 ps (FF: `u_handoff/skid_data[120]` to `u_handoff/copy_data[8]/SI`) | r17f |
-| Setup, shift | at every corner | +713.2 ps or more | r17f |
-| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +97.4, `hr_ready` +157.8, host +93.0, fallback +83.1, AHB +1,360.8, scan +100.2 ps | r17f |
-| Read-back in the four-instance top | every group at SS and FF, at the mean and the midpoint | passes; least setup +85.7 ps (fallback, SS, midpoint), least hold +25.8 ps (AHB, FF) | r17f |
-| Port-register skew | within 44.45 ps of the mean arrival | **45.7 ps at SS, 4 of 467 over** (`u_core_reset/reset_stage3`, a chain's first flop); 33.5 at TT, 26.7 at FF | r17f |
-| Clock slew | at most 60 ps at TT | 25.2 ps, 0 of 6,253 pins over | r17f |
-| Electrical | slew, capacitance, fan-out | no pin over; worst slew 297.4 ps at SS (limit 320) on `u_ingress/u_init_syndrome/g_row[0]/place4476/A`; scan-enable tree 120.4 ps | r17f |
-| Router violations | none | 0 (route 9,557 / 498 / 239 / 0; ECO route 9,450 / 933 / 675 / 2 / 0) | r17 |
-| Routing, sign-off | no violation, short or open | 0, 0 and 0 of 59,568 signal nets; 365,156 um of wire | r17f |
-| DRC, kit deck | no class beyond a stock block's | pass, 258 rules, 0 judged markers | r17f |
-| LVS trace | clean | pass | r17f |
-| IR drop | at most 3% per rail | 2.38% on VDD (16.6 mV), 2.85% on VSS (19.9 mV, at a memory clock buffer of `u_dec1`) | r17f |
-| Power | reported | 74.11 mW on the workload at TT | r17f |
-| Idle power | at most 15% of the workload's | 12.13% of the standard-cell power | r17f |
-| Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes | r17f |
-| Flip latency | at most 4 cycles | 4, measured at the ports | r17f |
-| Die area | at most 29,000 um2 | 178.038 x 142.830 um, 25,429 um2; core 24,741 um2; utilization 50% | r17f |
-| Cells | reported | 52,954 synthesized, 58,730 at sign-off, 7,009.8 um2 of cells | r17f |
-| SLVT share | at most 28% of cells | 136 cells (0.23%) | r17f |
-| Bench, coverage, mutants | every run; 90%; 26/30 and 14/20 | 16 of 16 items; 99.87% lines, 99.53% branches; 27 of 30, 17 of 20 | r17f |
-| Gate level | pass | gatesim, equiv, rtl, structure, crossings pass | r17f |
-| Scan | every chain shifts | 8 chains (836 to 837 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset | r17f |
-| Repeatability | two runs of one commit alike | r17 and its twin r17t: every stage's DEF the same through detailed route, every database the same through the tree stage | r17 |
+| Target | Required | Measured |
+|---|---|---|
+| Setup, func | 889 ps at SS, TT, FF | +8.2 / +93.7 / +137.9 ps, TNS 0 (SS: `fb_ready` to `u_handoff/fb_data_out_n[14]`); port outputs +64.8 / +146.0 / +190.7 ps |
+| Hold, func and shift | 0 at SS, TT, FF; 5 ps at FF for the chip top | +27.0 / +18.5 / +7.3 ps, TNS 0 (FF: `u_ingress/u_init_syndrome/syndrome[435]` to `u_syndrome/syndrome_q[435]`) |
+| Setup, shift | at every corner | +722.6 / +776.0 / +805.0 ps |
+| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +98.7, `hr_ready` +145.3, host +116.7, fallback +77.4, AHB +1,360.6, scan +116.6 ps |
+| Read-back in the four-instance top | every group at SS and FF, at the mean and the midpoint | passes; least setup +72.3 ps (fallback, SS, midpoint), least hold +22.3 ps (fallback, FF, mean) |
+| Port-register skew | within 44.45 ps of the mean arrival | 36.6 ps at SS, 26.0 at TT, 20.0 at FF, 0 of 467 over (`u_handoff/fb_data_out_n[27]`, late) |
+| Clock slew | at most 60 ps at TT | 25.1 ps, 0 of 6,253 pins over |
+| Electrical | slew, capacitance, fan-out | no pin over; worst slew 309.3 ps at SS (limit 320) on `output5597/A`, the `scan_out[0]` port buffer; scan-enable tree 117.6 ps |
+| Router violations | none | 0 (route 9,413 / 570 / 222 / 6 / 0; ECO route 9,766 / 881 / 682 / 0) |
+| Routing, sign-off | no violation, short or open | 0, 0 and 0 of 60,123 signal nets; 365,790 um of wire; global route 0 overflow |
+| DRC, kit deck | no class beyond a stock block's | pass, 258 rules |
+| LVS trace | clean | pass |
+| IR drop | at most 3% per rail | 2.51% on VDD (17.6 mV, at the buffer ahead of the decode gate), 2.85% on VSS (20.0 mV, at a memory clock buffer of `u_dec1`) |
+| Power | reported | 74.20 mW on the workload at TT |
+| Idle power | at most 15% of the workload's | 12.34% of the standard-cell power |
+| Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes |
+| Flip latency | at most 4 cycles | 4, measured at the ports |
+| Die area | at most 29,000 um2 | 178.038 x 142.830 um, 25,429 um2; core 24,741 um2; utilization 51% |
+| Cells | reported | 52,954 synthesized (52,947 as sign-off counts them), 59,285 at sign-off, 7,051.2 um2 of cells |
+| SLVT share | at most 28% of cells | 144 cells (0.24%) |
+| Hold buffers | reported | 5,505 after the tree stage, 6,179 in the final database (same branch 2,413, memory inputs 1,453, port inputs 1,341, two branches 953, gate enables 19) |
+| Clock branches at SS | reported | mean 461.3 (root), 488.7 (decode), 480.0 (handoff), 475.8 ps (ingress), spread 86.5 / 29.9 / 71.1 / 70.4 ps; `ahb_clk` 174.0 ps, spread 23.0 ps |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 16 of 16 items, 12 runs; 99.87% lines, 99.53% branches; 27 of 30, 17 of 20 |
+| Gate level | pass | gatesim, equiv, rtl, structure, crossings pass |
+| Scan | every chain shifts | 8 chains (836 to 837 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset |
+| Repeatability | two runs of one commit alike | r19 and its twin r19t: every stage's DEF the same through detailed route, every database the same through the tree stage; the databases after global and detailed route differ only in the numbering of pin-access classes |
 
-Stage times of r17 with 10 threads: synthesis 80 s, floorplan 22 s,
-global placement 297 s, placement 118 s, clock trees 798 s, global route
-671 s, detailed route 3,216 s, ECO 5,707 s (one round), final 526 s, GDS
-28 s, views 257 s.
+Stage times of r19 with 10 threads: synthesis 84 s, floorplan 20 s,
+global placement 485 s, placement 114 s, clock trees 925 s, global route
+752 s, detailed route 3,570 s, ECO 5,285 s (one round), final 428 s, GDS
+23 s, views 315 s; the make took 3 h 50 min in all.
 
 ## Open items
 
-- Release 1.1: a make of a0c726d or later to its verdict, then
-  `signoff run signoff/bfd.toml --record` and `--release` on its build
-  folder. r17 is a candidate only (its netlist did not compile), and r17f
-  is a check by hand.
-- Port-register skew at SS: 45.7 ps against 44.45 ps in r17f. The ungated
-  root branch spreads 87.6 ps at SS (r16: 63.3 ps), and the first flop of
-  scan chain 5 (`u_core_reset/reset_stage3`), a port register through
-  `scan_in[5]`, takes its clock earliest. The tree stage moved chain ends
-  toward the mean arrival but not chain starts. Since 167cdef it moves
-  chain starts too, delays the decode branch, which holds no port
-  register, to move the mean later, and buffers the clock pins of port
-  registers more than 40 ps early (trial on r17's placement:
-  `runs/t18_port_registers.rst`); r19, a make of 167cdef, is running.
-- The clock pin now lies under the south memory pair's west macro
-  (`u_dec0`), because the die grew by 2.7 um and the pins stay centred,
-  and the tree stage legalised `u_gate_ingress/u_icg` 79.8 um from the
-  pin. Not changed.
-- The worst slew of the design, 297.4 ps at a placement buffer of the
-  initial-syndrome rows, lies within 10% of the 320 ps limit (the
-  scan-enable tree itself reads 120.4 ps).
-- Repeatability: the databases after global route and after detailed route
-  differ between r17 and r17t in 106 and 264 bytes, in lists of object ids
-  that neither the DEF nor the guides show, while every DEF is the same.
-  The objects were not found. The ECO and later stages were not repeated.
+- Worst slew: 309.3 ps at SS on the input of the `scan_out[0]` port
+  buffer, which the last flop of chain 0 drives over a long wire, lies
+  within 10% of the 320 ps limit. The scan-enable and test-enable
+  distribution reads 117.6 ps. Not changed.
+- Repeatability: the databases after global route and after detailed
+  route of r19 and r19t differ in 467 and 704 bytes. Their guides and
+  access points are the same; the pin access numbers the pin-access
+  classes of five `AO21x1_ASAP7_75t_SL` instances and the ids of their
+  access points in the order its threads finish. On one thread the step
+  would take about 31 minutes, so it runs on ten. The ECO and later
+  stages were not repeated.
+- The clock pin lies under the south memory pair's west macro (`u_dec0`),
+  because the die grew by 2.7 um and the pins stay centred, and the tree
+  stage legalises `u_gate_ingress/u_icg` 79.8 um from the pin. Not
+  changed.
+- The abstract view's obstructions stop at y 141.953 um, 0.88 um short of
+  the north edge (r13 likewise). Not changed.
 - The ECO's route from the guides costs about 80 minutes a round.
 - Six surviving mutants, each with the reason it changes no port value
   (f04); the bench allows no look inside `dut`, so no test was added.
@@ -144,10 +143,10 @@ reference model and vectors; the RTL of every unit at LANES 64 with stream
 outputs from registers; the testbench with the flip-latency measurement and
 the handoff equivalence test; flat synthesis named by unit with every
 enabled register gated; the grid for IR; the balanced clock tree with
-memory clock buffers and chain ends by arrival; the scan-enable tree; the
-flow from synthesis to GDS with an ECO stage in rounds, repeatable through
-detailed route by its DEFs; the hand-off views and their read-back inside
-`make signoff`.
+memory clock buffers, chain ends and starts by arrival and port registers
+near the mean arrival; the scan-enable tree; the flow from synthesis to GDS
+with an ECO stage in rounds, repeatable through detailed route by its DEFs;
+the hand-off views and their read-back inside `make signoff`; Release 1.1.
 
 ## Documents
 
@@ -175,8 +174,8 @@ lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check, and the model tests include the handoff equivalence test. On a
 clean clone with an empty HOME and an empty build folder it passed in
-15 min 35 s at a70fc94, on five cores beside r17, and in 12 min 31 s
-at 04e4175 on seven cores. The flow
+12 min 31 s at 04e4175 on seven cores, and in 10 min 46 s at 04cd97e on
+five cores beside r19's ECO. The flow
 stages are make targets:
 
 | Target | Result |
@@ -213,7 +212,12 @@ layout, and the floorplan no longer deletes the scan swap's tie nets in an
 order of memory addresses, which gave the tie cells made after it other
 ids and parted r16's global placement from r15's; each stage from the
 floorplan to global route, run twice on one database at one thread count,
-then gave one database (`runs/t15_repeat_trials.rst`).
+then gave one database (`runs/t15_repeat_trials.rst`). Two makes of one
+commit in separate clones (r19 and r19t) gave the same DEF after every
+stage through detailed route and the same database through the tree stage;
+after global and detailed route the databases differ only in how the
+threaded pin access numbers its pin-access classes and access points
+(`runs/r19_release.rst`, section 5).
 `scripts/stage_checksums.sh BUILD_FOLDER` prints the sha256 of each stage
 database and of a DEF written from it, to compare two build folders.
 
