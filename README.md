@@ -174,8 +174,9 @@ lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 check, and the model tests include the handoff equivalence test. On a
 clean clone with an empty HOME and an empty build folder it passed in
-12 min 31 s at 04e4175 on seven cores, and in 10 min 46 s at 04cd97e on
-five cores beside r19's ECO. The flow
+12 min 31 s at 04e4175 on seven cores, in 10 min 46 s at 04cd97e on
+five cores beside r19's ECO, and in 10 min 18 s at d807bf3 on eight
+cores. The flow
 stages are make targets:
 
 | Target | Result |
