@@ -7,8 +7,8 @@ r07 First Pass through Clock Trees and Routing
 
 Run on 2026-12-24 and 25 from commit 9304b3c for synthesis to detailed
 placement (``make cts`` with 8 threads after ``make place``), with the stage
-scripts of 1ad9873. Global routing and detailed routing were started by
-hand with ``BUILD_DIR=build/bfd openroad -threads N flow/STAGE.tcl``,
+scripts of 1ad9873. Global routing and detailed routing were started outside
+make with ``BUILD_DIR=build/bfd openroad -threads N flow/STAGE.tcl``,
 because the stage scripts changed while the run went on and make would
 have started again from synthesis. The same scripts were first tried on the
 placed database of r04 in a scratch folder (results below as r04-dev).
@@ -86,7 +86,7 @@ buffer_ports skips inputs under case analysis. Hold at FF in func mode is
 Detailed routing ran with 14 threads from the database of global routing.
 The router's first iteration ended with 33,088 violations after about 23
 minutes and the second with 18,007 after about 26 more, with a peak of
-26.9 GB. It was stopped by hand in its third iteration, to leave the
+26.9 GB. It was stopped in its third iteration, to leave the
 machine to a CI check before the end of the session, so there is no routed
 database, final database, GDS or sign-off run from this pass. In r04-dev
 the router was stopped in its first iteration.

@@ -95,7 +95,7 @@ In r07 the same router had 33,088 and 18,007 after the first two
 iterations. After iteration 5 the markers were spread over M2 to M5
 (eolKeepOut 174/144/186/71, shorts 107/123/62/18 on M2/M3/M4/M5). The
 peak memory was 25.4 GB. A bound of eight ends after iteration 8, not 7,
-and the run was stopped by hand in iteration 8 after 11,688 s, to land
+and the run was stopped in iteration 8 after 11,688 s, to land
 the work within the session, so no routed database was written. The
 final stage, the GDS, the views and the sign-off run of this pass remain
 to be done, from ``build/r09/5_1_grt.odb`` with no bound on the router.
@@ -107,7 +107,7 @@ The detailed route was run again from the same global route with 8
 threads and a bound of four (``ROUTE_END_ITERATION=4 make route
 BUILD=build/r09 NUM_THREADS=8``), which repeated the counts above and
 stopped after iteration 4 with 1,344 violations, in 6,979 s. The later
-stages ran by hand with the scripts of 402fbc5, since the floorplan script
+stages ran outside make with the scripts of 402fbc5, since the floorplan script
 had changed after this run was built: ``flow/eco.tcl`` with
 ``ECO_REPAIR=0`` (the route passes through unrepaired, because a repair
 would start the router on its violations), ``flow/final.tcl`` and

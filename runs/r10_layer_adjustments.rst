@@ -55,5 +55,5 @@ Iteration r09 violations       r10 violations
 After iteration 1, 1,183 of the 1,753 markers lay in the same 20 um square
 as in r09, east of the upper channel bank's top corner (x 50 to 70 um,
 y 110 to 120 um). The layer adjustments help everywhere, but do not remove
-that spot, whose cause is the placement (r11). The run was stopped by hand
+that spot, whose cause is the placement (r11). The run was stopped
 in iteration 3 to give its cores to r11, and wrote no routed database.

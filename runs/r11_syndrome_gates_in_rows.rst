@@ -6,8 +6,8 @@ r11 Next-State Gates of the Loading Syndrome in their Rows
 ==========================================================
 
 Run on 2026-12-25 at commit d2a6fb5, from the synthesized netlist of r09
-(``make grt BUILD=build/r11 NUM_THREADS=8``, then the detailed route by
-hand with 10 threads). The
+(``make grt BUILD=build/r11 NUM_THREADS=8``, then the detailed route outside
+make with 10 threads). The
 floorplan groups change as below, and the global route keeps the layer
 adjustments of r10.
 
@@ -106,7 +106,7 @@ shift  FF     +811.1    +4.1     0.0            0.0
 -----
 
 The ECO stage (``flow/eco.tcl`` of 402fbc5 with extraction in its own
-session, run by hand with 8 threads) gave each constant input its own tie
+session, run outside make with 8 threads) gave each constant input its own tie
 cell (518 TIELO and 259 TIEHI), buffered two nets over the slew limit,
 resized one cell and swapped one threshold for setup, inserted 318 hold
 buffers over both modes, and routed the 2,137 nets that changed again. The
@@ -117,7 +117,7 @@ router counted 1,035, 279, 265, 2 and 0 violations after iterations 0 to
 6 Final stages and sign-off
 ---------------------------
 
-Fill, the final database, extraction and the GDS followed by hand with the
+Fill, the final database, extraction and the GDS followed outside make with the
 scripts of 402fbc5 (final 525 s, GDS 29 s). The final stage's own timing
 read setup -7.1 ps at SS (TNS -34.6 ps) and hold +1.5 ps at FF.
 ``signoff run signoff/bfd.toml -D build=build/r11 --record`` then ran in

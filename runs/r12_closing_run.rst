@@ -11,7 +11,7 @@ scripts of 88538b5. While the detailed route ran, the clone was moved to
 90c7aab, which adds the memory clock buffers to the ECO stage and one
 setting that only that stage reads (t12 gives the trial behind it). No
 earlier stage reads what changed, so ``make`` at 90c7aab repeats the run.
-No stage was run by hand. The sign-off run was taken again from the
+No stage was run outside make. The sign-off run was taken again from the
 repository with ``--record`` (``runs/signoff.csv``), and
 ``make views`` and ``scripts/read_views.tcl`` followed.
 
@@ -179,7 +179,7 @@ maximum rise, is 421.5 ps at SS and 254.6 ps at FF.
   workload fell by 1.1 mW with the smaller netlist.
 - ``make signoff`` stopped at the idle ratio, the last of its own checks,
   so its own sign-off run did not start. The sign-off run of section 4 was
-  started by hand from the repository on the same build folder, with
+  started from the repository outside make on the same build folder, with
   ``--record``; it read the committed configuration apart from the
   ``[[allow]]`` entry added after it.
 - ``signoff run signoff/bfd.toml --release`` on the same build folder, with

@@ -19,7 +19,7 @@ Start        Commit  Ended
                      its last timing report
 20:29        eb20168 ECO: a slew violator's name not found in the database
                      (escaped bit index); stopped by the stage's own check
-22:15        30c3220 stopped by hand after a few seconds: a comment edit to
+22:15        30c3220 stopped after a few seconds: a comment edit to
                      flow/cts.tcl after the tree stage had run made make run
                      it again, and the killed run had deleted ``4_cts.odb``
 22:16        6bbd010 (flow/cts.tcl as the tree stage ran it) the tree stage
@@ -30,7 +30,7 @@ The tree stage of the fourth start gave the same figures as the second's
 (timing, 2,756 hold buffers, 57,168 cells), but its database was not the
 same byte for byte, so make ran global and detailed route again, and they
 too gave the same figures. Synthesis, floorplan and placement ran once,
-from 1bc2745. No stage was run by hand.
+from 1bc2745. No stage was run outside make.
 
 1 What changed since r12
 ------------------------

@@ -9,7 +9,7 @@ Started on 2026-12-26 at 08:13 as ``make signoff NUM_THREADS=10`` in a
 clean clone of fde190a in a scratch folder with an
 empty build folder, an empty HOME and a bare environment (``PATH``,
 ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` only). Nothing was started
-again and no stage was run by hand. fde190a holds three flow changes that
+again and no stage was run outside make. fde190a holds three flow changes that
 no full run had been through: the sorted synthesis (fcd97bc), the SPEF
 name fix in the ECO, extraction and final stages (fc0d0bf), and the ECO's
 handling of a route that stops on a pin without an access point (9719461,

@@ -10,7 +10,7 @@ clean clone of 9e8a29b in a scratch folder with an
 empty build folder, an empty HOME and a bare environment (``PATH``,
 ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` only), with the make and
 its children on cores 0 to 9. Nothing was started again and no stage was
-run by hand. The make ended at 18:01 (241 min) with ``SIGNOFF PASS`` and
+run outside make. The make ended at 18:01 (241 min) with ``SIGNOFF PASS`` and
 the own checks passing, and exited 0.
 
 9e8a29b holds four flow changes that no full run had been through: the

@@ -94,7 +94,7 @@ of 58,730, 0.23%) and port slack (section 3).
 ------------------------------------------------
 
 To see whether the rest of the design holds, the 336 nets of r17's
-``5_3_eco.odb`` were renamed by hand with ``_out`` appended (a scratch
+``5_3_eco.odb`` were renamed with ``_out`` appended (a scratch
 script, not part of the flow), and ``flow/final.tcl``, ``flow/gds.tcl``,
 ``signoff run signoff/bfd.toml``, ``make integration`` and ``make -k
 own-checks`` were run on it in a scratch folder from a0c726d. None of this
@@ -258,7 +258,7 @@ r17t were not run.
 -----------------
 
 * No make of record reached SIGNOFF PASS: r17 stopped on the net names,
-  and r17f, checked by hand, misses the port-register skew by 1.2 ps.
+  and r17f, checked outside the flow, misses the port-register skew by 1.2 ps.
 * r18 ran a0c726d from a clean clone through the tree stage, where the
   renamed nets passed the new check. It was not taken further.
 * The clock pin lies under the south memory pair's west macro, and the

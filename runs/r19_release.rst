@@ -8,15 +8,15 @@ r19 Release 1.1
 Started on 2026-12-27 at 03:50 as ``make signoff NUM_THREADS=10`` in a
 clean clone of 167cdef with an empty build folder, an empty HOME and a bare
 environment (``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``
-only), with the make and its children on cores 0 to 9. Nothing was run by
-hand in its folder. Once the GDS stage had passed, ``signoff run
+only), with the make and its children on cores 0 to 9. No stage was run outside
+make in its folder. Once the GDS stage had passed, ``signoff run
 signoff/bfd.toml --record`` and then ``--release`` ran on the same build
 folder from the same clone, with the lock in place.
 
 167cdef holds one change against a0c726d, whose make (r18) had been
 stopped in its tree stage: the tree stage keeps the registers on port
-paths near the mean clock arrival (``runs/t18_port_registers.rst``).
-Every other change since r16 went through r17 (``runs/r17_release_candidate.rst``).
+paths near the mean clock arrival (the record "t18 Port Registers Near the Mean Clock Arrival").
+Every other change since r16 went through r17 (the record "r17 Release Candidate: Output Registers and a Repeatable Flow").
 
 1 Stages
 --------

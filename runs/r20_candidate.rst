@@ -8,8 +8,8 @@ r20 Release Candidate of the Shallower Clock Tree
 Started on 2026-12-27 at 10:14 as ``make signoff NUM_THREADS=10`` in a
 clean clone of cb27115 with an empty build folder, an empty HOME and a bare
 environment (``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``
-only), with the make and its children on cores 0 to 9. Nothing was run by
-hand in its folder. Once the GDS stage had passed, ``signoff run
+only), with the make and its children on cores 0 to 9. No stage was run outside
+make in its folder. Once the GDS stage had passed, ``signoff run
 signoff/bfd.toml --record`` ran on the same build folder from the same
 clone, with the lock in place, on cores 10 to 14, and its
 ``runs/signoff.csv`` is the record that the release run is held to.

@@ -81,7 +81,7 @@ r15 and r16 by what they feed and tries the memory clock pins higher in
 the tree.
 r17 Release Candidate: Output Registers and a Repeatable Flow is the make
 that failed on its scan-enable net names, with r17f, its database checked
-by hand with the names fixed, and r17t, its twin through detailed route.
+outside the flow with the names fixed, and r17t, its twin through detailed route.
 r18 ran a0c726d from a clean clone through the tree stage and was
 stopped. t18 Port Registers Near the Mean Clock Arrival tries the tree
 stage's port-register steps on r17's placement, and r19 Release 1.1 is the

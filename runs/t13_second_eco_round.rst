@@ -5,7 +5,7 @@
 t13 Second ECO Round on r12's Final Database
 ============================================
 
-Run on 2026-12-25 at 39bf097, by hand in a scratch folder, to find what a
+Run on 2026-12-25 at 39bf097, outside make in a scratch folder, to find what a
 second ECO round does with r12's misses. It is not part of the flow, and
 its result was not taken to sign-off. r12's ``5_3_eco.odb`` was copied in
 as ``5_2_route.odb`` and ``flow/eco.tcl`` was run on it with 10 threads.

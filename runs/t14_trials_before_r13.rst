@@ -5,7 +5,7 @@
 t14 Trials before r13: Gated Reset Registers, ECO Rounds, Tree Stage
 =====================================================================
 
-Run on 2026-12-25 from 961e6ce onward, by hand in scratch folders of the
+Run on 2026-12-25 from 961e6ce onward, outside make in scratch folders of the
 build cache, to find the causes of r12's misses and to try each fix at the
 earliest stage that shows it. None of these trials is a flow run of record;
 r13 carries the fixes.

@@ -5,7 +5,7 @@
 t15 Repeat Trials: Each Stage Twice on the Same Database
 ========================================================
 
-Run on 2026-12-26 at ab91085, by hand in scratch folders of the build cache,
+Run on 2026-12-26 at ab91085, outside make in scratch folders of the build cache,
 to find why r16 parted from r15 in global placement although it ran r15's
 netlist byte for byte. Each stage script ran twice with 3 threads on a copy
 of r16's input database, and the two results were compared by the sha256

@@ -5,7 +5,7 @@
 t17 Hold Buffers of the Tree Stage by Endpoint Class
 ====================================================
 
-Run on 2026-12-26 by hand in a scratch build folder. The tree stage's
+Run on 2026-12-26 outside make in a scratch build folder. The tree stage's
 databases of r13, r15 and r16 (``4_cts.odb``) were counted with
 ``scripts/hold_buffers.tcl``, and their hold paths timed at FF in func mode
 on the database before repair (``4_0_tree.odb``), loaded as

@@ -5,7 +5,7 @@
 t18 Port Registers Near the Mean Clock Arrival
 ==============================================
 
-Run on 2026-12-27 by hand in a scratch build folder: the tree stage of
+Run on 2026-12-27 outside make in a scratch build folder: the tree stage of
 167cdef's flow (with an early limit of 45 ps, where the commit has 40 ps)
 on a copy of r18's placed database, which was made from a0c726d and equals
 r17's placement in every figure that the stage prints. 10 threads, 1,005 s.

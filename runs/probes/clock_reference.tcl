@@ -15,7 +15,7 @@
 # file give it, the worst setup path to the fallback outputs with the
 # capture clock path of its reference register expanded, and last the host
 # and fallback outputs' setup slack counted from the mean arrival itself.
-# Record: runs/r13_clock_reference.rst.
+# Record: "r13 Clock Reference: Mean Arrival, Driving Cell and Reference Register".
 
 source flow/common.tcl
 read_db $build_dir/6_final.odb

@@ -13,7 +13,7 @@ and history working memories (`fakeregfile_128x64`).
 
 Release 1.1 is r19: one uninterrupted `make signoff NUM_THREADS=10` in a
 clean clone of 167cdef with an empty build folder, an empty HOME and no
-stage run by hand, which ended with SIGNOFF PASS, the own checks passed and
+stage run outside make, which ended with SIGNOFF PASS, the own checks passed and
 the views read back in the four-instance top without a miss. On its build
 folder `signoff run signoff/bfd.toml --record` and then `--release`, with
 the lock in place, gave SIGNOFF PASS with the release bars: 29 checks
