@@ -19,7 +19,7 @@ sink and an AHB-Lite master. Ports and registers are given in the interface
 description and behaviour in the specification.
 
 Figures below are prefixed with the run whose views they were read from.
-They come from r19, the run of Release 1.1: its final database, the views
+They come from r21, the run of Release 1.2: its final database, the views
 that ``make views`` wrote from it in the same make and the read-back by
 ``make integration``, which loads the views in a chip top that holds the
 four instances, at one corner per session.
@@ -33,8 +33,8 @@ together, from the abstract view.
 ================================ ==========================================
 Item                             Value
 ================================ ==========================================
-Outline of one instance          r19: 178.038 x 142.830 um (25,429 um2)
-Four instances                   r19: 101,717 um2 without halos
+Outline of one instance          r21: 178.038 x 142.830 um (25,429 um2)
+Four instances                   r21: 101,717 um2 without halos
 Blocked layers                   M1 to M9 over the whole outline
 Placement halo                   2 um on every side
 ================================ ==========================================
@@ -129,29 +129,32 @@ corner, the mean clock arrival at the macro's registers
 (``bfd_top_ss.arrival`` and ``bfd_top_ff.arrival``). Like the Liberty
 view, it counts from the clock pin with no driver in front of it: the
 macro's own sign-off, whose SDC drives each clock port with a
-``BUFx4_ASAP7_75t_L``, reads a mean 16.5 ps later for ``clk`` and 16.0 ps
-later for ``hclk`` at SS (478.7 and 174.0 ps on r19).
+``BUFx4_ASAP7_75t_L``, reads a mean 15.5 ps later for ``clk`` and 5.5 ps
+later for ``hclk`` at SS (298.2 and 129.1 ps on r21).
 
 The table below gives the insertion delay of the rising edge, in ps.
 
 ========= ====== ============= ============= ============== ================
-Pin       Corner Minimum (r19) Maximum (r19) Midpoint (r19) Mean arrival
-                                                            (r19)
+Pin       Corner Minimum (r21) Maximum (r21) Midpoint (r21) Mean arrival
+                                                            (r21)
 ========= ====== ============= ============= ============== ================
-``clk``   SS     401.4         505.2         453.3          462.2
-``clk``   FF     243.3         303.4         273.3          280.2
-``hclk``  SS     144.1         174.6         159.3          158.0
-``hclk``  FF     86.7          105.0         95.9           95.1
+``clk``   SS     149.7         327.7         238.7          282.7
+``clk``   FF     90.2          199.8         145.0          170.9
+``hclk``  SS     85.2          159.9         122.5          123.6
+``hclk``  FF     51.0          92.8          71.9           72.3
 ========= ====== ============= ============= ============== ================
 
-The chip should balance its registers against the midpoint of the Liberty
-clock tree paths (section 5 gives the slack at both points). The core
-clock's midpoint lies 8.9 ps (SS) and 6.9 ps (FF) before the mean arrival.
+The core clock's midpoint of the Liberty clock tree paths lies 44.0 ps
+(SS) and 25.9 ps (FF) before the mean arrival in r21 (8.9 and 6.9 ps in
+r19, whose tree was deeper and more even). The chip should balance its
+registers against the mean arrival of the arrival files, from which the
+port budgets count; section 5 gives the slack at both points, and the
+midpoint serves where the chip's flow reads only the Liberty view.
 
-The macro's own sign-off of r19 places every core port register within
-36.6 ps of the mean arrival at SS (26.0 ps at TT, 20.0 ps at FF), against
+The macro's own sign-off of r21 places every core port register within
+31.5 ps of the mean arrival at SS (25.9 ps at TT, 23.0 ps at FF), against
 the 44.45 ps that the specification allows, and the fabric port registers
-within 12.8 ps. The macro's own timing covers these offsets.
+within 34.4 ps. The macro's own timing covers these offsets.
 
 5 Port Timing
 =============
@@ -182,46 +185,48 @@ Liberty clock tree paths and once at the mean arrival (section 4). The
 tables below give the worst slack of each port group in functional mode,
 in ps.
 
-Balanced at the Liberty midpoint:
-
-=============================== ========== ========= ========== =========
-Port group                      Setup SS   Hold SS   Setup FF   Hold FF
-                                (r19)      (r19)     (r19)      (r19)
-=============================== ========== ========= ========== =========
-hard-read inputs                153.3      121.8     312.3      65.0
-``hr_ready``                    136.7      271.0     273.8      165.4
-host outputs and ``host_ready`` 144.5      72.6      274.8      30.4
-fallback outputs and            72.3       68.6      212.0      29.2
-``fb_ready``
-AHB                             1,363.8    63.9      1,649.5    26.9
-scan                            110.6      81.6      256.9      34.8
-=============================== ========== ========= ========== =========
-
 Balanced at the mean arrival:
 
 =============================== ========== ========= ========== =========
 Port group                      Setup SS   Hold SS   Setup FF   Hold FF
-                                (r19)      (r19)     (r19)      (r19)
+                                (r21)      (r21)     (r21)      (r21)
 =============================== ========== ========= ========== =========
-hard-read inputs                144.4      130.7     305.4      71.9
-``hr_ready``                    145.6      262.1     280.7      158.5
-host outputs and ``host_ready`` 153.4      63.7      268.0      23.6
-fallback outputs and            81.2       59.7      218.9      22.3
+hard-read inputs                178.6      84.9      321.4      36.6
+``hr_ready``                    119.0      310.5     277.2      176.3
+host outputs and ``host_ready`` 104.0      60.6      250.7      25.6
+fallback outputs and            112.9      65.7      212.0      27.7
 ``fb_ready``
-AHB                             1,362.4    62.6      1,648.8      26.1
-scan                            119.5      80.2      263.7      34.0
+AHB                             1,366.3    60.5      1,652.1    27.1
+scan                            168.0      90.2      285.1      42.2
 =============================== ========== ========= ========== =========
 
-At both balance points every group meets its budget at SS and FF. The
-closest are the fallback valid output at SS (``fb_valid``, 72.3 ps with
-the chip's registers at the midpoint) and the hold of ``fb_status[19]`` at
-FF (22.3 ps at the mean). In the macro's own timing, counted from the mean
-arrival itself, every group keeps at least 77.4 ps of setup at SS
-(``fb_valid``), against the 44 ps that the specification requires, so a
-chip that balances at either point can use the outside time of the table
-above. The input figures are optimistic (section 11). Balancing at the
-midpoint instead of the mean moves the budgets by 9 ps at SS, within the
-36.6 ps spread of the port registers about their mean.
+Balanced at the Liberty midpoint:
+
+=============================== ========== ========= ========== =========
+Port group                      Setup SS   Hold SS   Setup FF   Hold FF
+                                (r21)      (r21)     (r21)      (r21)
+=============================== ========== ========= ========== =========
+hard-read inputs                222.6      40.9      347.3      10.7
+``hr_ready``                    75.0       354.5     251.3      202.2
+host outputs and ``host_ready`` 147.9      53.7      276.7      19.7
+fallback outputs and            91.5       30.4      217.8      13.7
+``fb_ready``
+AHB                             1,365.3    59.4      1,651.7    26.7
+scan                            124.1      46.2      259.2      17.2
+=============================== ========== ========= ========== =========
+
+At both balance points every group meets its budget at SS and FF. At the
+mean arrival the closest are the host ready input at SS (``host_ready``,
+104.0 ps) and the hold of ``host_data[56]`` at FF (25.6 ps). At the
+midpoint, 44.0 ps earlier at SS, the chip's registers launch and capture
+earlier against the macro: the ``hr_ready`` output keeps 75.0 ps of setup
+at SS, and the hold of ``hr_data[12]`` at FF falls to 10.7 ps. In the
+macro's own timing, counted from the mean arrival itself, every group keeps
+at least 71.1 ps of setup at SS (``host_ready`` into
+``u_handoff/host_data_out_n[27]``), against the 44 ps that the
+specification requires, so a chip that balances at either point can use
+the outside time of the table above. The input figures are optimistic
+(section 11).
 
 6 Resets
 ========
@@ -259,7 +264,7 @@ codeword on the fallback port as 144 beats, in the order of arrival. Only
 one output port has its valid set at a time, so a sink that holds its ready
 at 0 also stalls the other port and, once both channel banks are full, the
 hard-read stream. The sustained rate must be at least one codeword per 446
-core cycles (specification, section 11), and the bench of r19's sign-off
+core cycles (specification, section 11), and the bench of r21's sign-off
 sustains one per 379.31 cycles in simulation with both ready inputs at 1.
 
 8 AHB-Lite Slave
@@ -291,13 +296,13 @@ vertical M9 straps of its grid. The chip's M9 straps must land on them.
 The table below gives the pins.
 
 ===== ============== ============= ============ =========================
-Net   Straps (r19)   Width         Pitch (r19)  First strap from the west
+Net   Straps (r21)   Width         Pitch (r21)  First strap from the west
 ===== ============== ============= ============ =========================
-VDD   16             1.6 um        10.8 um      8.38 um (r19)
-VSS   17             1.6 um        10.8 um      2.98 um (r19)
+VDD   16             1.6 um        10.8 um      8.38 um (r21)
+VSS   17             1.6 um        10.8 um      2.98 um (r21)
 ===== ============== ============= ============ =========================
 
-The straps run from y 1.07 to 141.76 um (r19). The r19 views carry the
+The straps run from y 1.07 to 141.76 um (r21). The r21 views carry the
 grid of the specification, section 13.3, with each net at 10.8 um and the
 two nets alternating every 5.4 um. The Liberty views list ``VDD`` and
 ``VSS`` as plain input pins, and the chip netlist should connect them as
@@ -317,19 +322,19 @@ One instance                 77.1       109.6
 Four instances               308.4      438.4
 ============================ ========== ============
 
-The sign-off of r19 gives 74.2 mW for one instance at TT on the workload.
+The sign-off of r21 gives 73.35 mW for one instance at TT on the workload.
 The macro's own static drop, measured from its M9 straps, must be added to
 the chip's grid drop. The specification, section 13.3, expects 12.7 mV on
 ``VDD`` and 12.2 mV on ``VSS`` (1.8% and 1.7% of the supply) with its grid,
-against a limit of 3% (21 mV) for the macro. The r19 layout drops 17.6 mV
-on ``VDD`` (2.51%, at the clock buffer ahead of the decode branch gate) and
-20.0 mV on ``VSS`` (2.85%, at a clock buffer of the decision memory
-``u_dec1``), within the limit but above the expected figures. The chip's
-IR budget should allow 20.0 mV inside each instance.
-``doc/images/bfd_ir_r19.png`` maps the drop.
+against a limit of 3% (21 mV) for the macro. The r21 layout drops 11.8 mV
+on ``VDD`` (1.69%, at the history memory ``u_his0``) and 19.9 mV on
+``VSS`` (2.85%, at a clock buffer of the decision memory ``u_dec1``),
+within the limit; the ``VSS`` figure is above the expected one. The
+chip's IR budget should allow 20.0 mV inside each instance.
+``doc/images/bfd_ir_r20.png`` maps the drop (r21 drew the same map).
 
 With both clocks running and no codeword in flight, the standard cells of
-r19 draw 12.34% of their power on the workload (1.851 against 15.006 mW at
+r21 draw 7.57% of their power on the workload (1.072 against 14.164 mW at
 TT); the memories' fixed power is not part of that ratio.
 
 10 Test
@@ -343,7 +348,7 @@ flops of the core reset synchronizer are not scanned.
 The table below gives the chains.
 
 ========== ================= ============ ==========================
-Chain      Ports             Clock        Flops (r19)
+Chain      Ports             Clock        Flops (r21)
 ========== ================= ============ ==========================
 0 to 6     ``scan_in[6:0]``, ``clk``      836 or 837 each, 5,858 in all
            ``scan_out[6:0]``
@@ -351,7 +356,7 @@ Chain      Ports             Clock        Flops (r19)
            ``scan_out[7]``
 ========== ================= ============ ==========================
 
-At 100 MHz the longest chain loads in 8.37 us (r19). Each ``scan_out`` is
+At 100 MHz the longest chain loads in 8.37 us (r21). Each ``scan_out`` is
 driven by a reset flop, so it is known after reset in functional mode, but
 its value has no meaning outside scan test.
 
@@ -376,12 +381,12 @@ SDC         one file for each mode (``func`` and ``shift``)
 
 Each Liberty view is made from the functional SDC without its driving
 cell, because the chip counts its own drivers. The model carries no OCV
-(its latest clock tree path at SS is 505.2 ps, where the macro with its
-own 5% derate reads 530.4 ps), so the chip applies its own derate to
+(its latest clock tree path at SS is 327.7 ps, where the macro with its
+own 5% derate reads 344.1 ps), so the chip applies its own derate to
 the macro's arcs, as the read-back does. That derate scales the
 clock-to-output arcs but not the setup and hold arcs of the inputs, so
-input slack at the top reads optimistic: in r19 the hard-read inputs show
-144.4 to 153.3 ps of setup at SS at the top against 98.7 ps in the macro's
+input slack at the top reads optimistic: in r21 the hard-read inputs show
+178.6 to 222.6 ps of setup at SS at the top against 146.4 ps in the macro's
 own timing counted from the mean arrival (``hr_valid`` to
 ``u_ingress/discarding``). Each
 clock-to-output arc holds the latest arrival only, and the scan shift mode
@@ -391,7 +396,7 @@ The model sessions read the final SPEF after renaming, in the session
 only, any cell or net that repair and the tree added inside the ingress
 unit's nested synthesis scopes: such names hold an escaped divider that
 the timer's SPEF reader drops, and without the renaming 1,005 drivers had
-no parasitics in r13's model sessions (2,000 names renamed). In r19's
+no parasitics in r13's model sessions (2,000 names renamed). In r21's
 sessions no name needed it, 5 drivers have no parasitics and none has
 only some. The SPEF view holds those names as the netlist does;
 a chip flow that reads it with OpenROAD should check the annotation

@@ -527,16 +527,16 @@ mode every gate is open through its test enable, so the tree is the same in
 both modes.
 
 The table below gives the targets of the tree at SS in the views' arrival
-file, with the figures of release 1.1 (r19).
+file, with the figures of release 1.1 (r19) and release 1.2 (r21).
 
-=========================================== ======== ===========
-Item                                        Target   r19
-=========================================== ======== ===========
-Mean ``clk`` arrival at the registers       320 ps   462.2 ps
-Hold buffers in the final database          3,500    6,179
-Port registers from the mean arrival        44.45 ps 36.6 ps
-Clock slew at the registers (TT)            60 ps    25.1 ps
-=========================================== ======== ===========
+=========================================== ======== =========== ===========
+Item                                        Target   r19         r21
+=========================================== ======== =========== ===========
+Mean ``clk`` arrival at the registers       320 ps   462.2 ps    282.7 ps
+Hold buffers in the final database          3,500    6,179       2,502
+Port registers from the mean arrival        44.45 ps 36.6 ps     31.5 ps
+Clock slew at the registers (TT)            60 ps    25.1 ps     58.7 ps
+=========================================== ======== =========== ===========
 
 7 Resets and Crossings
 ======================

@@ -11,68 +11,109 @@ clock `hclk` (`ahb_clk`) at 250 MHz. The macro holds seven memories: two
 channel banks and the handoff buffer (`fakeram_256x128`), and the decision
 and history working memories (`fakeregfile_128x64`).
 
-Release 1.1 is r19: one uninterrupted `make signoff NUM_THREADS=10` in a
-clean clone of 167cdef with an empty build folder, an empty HOME and no
-stage run outside make, which ended with SIGNOFF PASS, the own checks passed and
-the views read back in the four-instance top without a miss. On its build
-folder `signoff run signoff/bfd.toml --record` and then `--release`, with
-the lock in place, gave SIGNOFF PASS with the release bars: 29 checks
-passed, the lock and the record among them (record r19, Release 1.1).
-The record run started once the GDS stage had passed, so the make's own
-sign-off run compared its figures with the record that run had just
-written into the same clone; against the commit's record, which held r16's
-figures, that one check would have failed. Release 1.0 was r13's final database, made by a make that was started
-four times under an earlier flow, and it is not rebuilt. Release 1.1 stays
-buildable from 167cdef. The section on the flow since Release 1.1 gives the
-figures of r20, the candidate for release 1.2; every other figure is r19's
-unless a row says otherwise.
+Release 1.2 is r21: one uninterrupted `make signoff NUM_THREADS=10` in a
+clean clone of 699d29f with an empty build folder, an empty HOME, a bare
+environment and no stage run outside make. It ended with SIGNOFF PASS (29
+checks passed, the record check against the committed record of r20 among
+them), the own checks passed and the views read back in the four-instance
+top without a miss. Once the make had ended, `signoff run signoff/bfd.toml
+--release` on its build folder, with the lock in place, gave SIGNOFF PASS
+with the release bars: 29 checks passed, the lock and the record among them
+(record r21, Release 1.2). Every stage's database and DEF, from the
+floorplan to the final stage, and every view are byte for byte those of
+r20, the candidate run of the same flow, but for the date fields of the GDS
+and the SPEF. Release 1.1 is r19 of 167cdef, whose clock tree was deeper
+(462.2 ps of mean `clk` arrival at SS and 6,179 hold buffers), and it stays
+buildable from that commit; Release 1.0 was r13's final database, made by a
+make that was started four times under an earlier flow, and is not rebuilt.
+Every figure below is r21's unless a row says otherwise.
 
-![Layout of run r19](doc/images/bfd_final_r19.png)
+![Layout of run r21](doc/images/bfd_final_r20.png)
 
-The picture shows the GDS of r19 on M3 to M7 (178.0 x 142.8 um), drawn
-by `flow/gds_image.py` in the GDS stage: the channel banks at the west
-with the initial-syndrome rows above and below them, the decode band in
-the middle, the working memories at the band's north and south edges and
-the handoff buffer at the east. Below it, r19's static drop (VDD left,
-VSS right; blue none to red 3%), drawn by `scripts/ir_map.py` from the
-drop files of the make's sign-off run.
+The picture shows the GDS of r21 on M3 to M7 (178.0 x 142.8 um), drawn by
+`flow/gds_image.py` in the GDS stage; it is the same file as r20's, byte
+for byte. It shows the channel banks at the west with the initial-syndrome
+rows above and below them, the decode band in the middle, the working
+memories at the band's north and south edges and the handoff buffer at the
+east; the clock pins are at the middle of the south edge. Below it, r21's
+static drop (VDD left, VSS right; blue none to red 3%), drawn by
+`scripts/ir_map.py` from the drop files of the make's sign-off run, again
+the same file as r20's.
 
-![Static drop of run r19](doc/images/bfd_ir_r19.png)
+![Static drop of run r21](doc/images/bfd_ir_r20.png)
 
-## Since Release 1.1
+## Targets and results of Release 1.2
 
-The flow at cb27115 builds the clock tree from its structure. Its release
-candidate r20, one uninterrupted `make signoff NUM_THREADS=10` in a clean
-clone of cb27115 (2 h 53 min), passed 28 sign-off checks, the own checks
-and the read-back, and failed only the record check, whose file still held
-r19's figures: the cell area and the wire moved by more than 2%. The
-`--record` run on its build folder wrote the record that runs/signoff.csv
-now holds (record r20, Release Candidate of the Shallower Clock Tree).
-Release 1.2 is one uninterrupted `make signoff` of the commit that holds
-this record, from a clean checkout, then `--release` on its build folder;
-it has not been run. The trials that decided the tree are in record t19,
-Tree Stage Trials for a Shallower Clock Tree.
+The figures come from r21: its make's sign-off run, own checks, read-back
+and logs, the views' arrival files, and the tree stage's and final
+stage's reports; the hold buffers are counted in its databases by
+`scripts/hold_buffers.tcl`. The release run reported the same figures and
+items, but for the lock and its own paths.
 
-![Layout of run r20](doc/images/bfd_final_r20.png)
-
-The table below gives r20's figures against r19's (Release 1.1).
-
-| Item | r19 | r20 |
+| Target | Required | Measured |
 |---|---|---|
-| Mean `clk` arrival, views' arrival file, SS / FF | 462.2 / 280.2 ps | 282.7 / 170.9 ps (target 320 at SS) |
-| Hold buffers in the final database | 6,179 | 2,502 (target 3,500): same branch 416, memory inputs 634, port inputs 896, two branches 534, others 22 |
+| Setup, func | 889 ps at SS, TT, FF | +3.4 / +97.0 / +137.4 ps, TNS 0 (SS: `host_ready` to `u_handoff/host_data_out_n[27]`); port outputs +111.3 / +176.2 / +210.9 ps |
+| Hold, func and shift | 0 at SS, TT, FF; 5 ps at FF for the chip top | +29.5 / +18.5 / +7.9 ps, TNS 0 (FF: `u_ingress/beat_data[31]` to the scan input of `u_ingress/beat_data[29]`) |
+| Setup, shift | at every corner | +725.5 / +779.7 / +807.7 ps |
+| Mean `clk` arrival | at most 320 ps at SS (specification, section 6.1) | 282.7 ps at SS, 170.9 ps at FF (views' arrival files) |
+| Hold buffers | at most 3,500 (specification, section 6.1) | 2,317 after the tree stage, 2,502 in the final database (same branch 416, memory inputs 634, port inputs 896, two branches 534, gate enables and output ports 22; 371 to a scan input) |
+| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +146.4, `hr_ready` +115.7, host +71.1, fallback +84.5, AHB +1,365.4, scan +164.7 ps |
+| Read-back in the four-instance top | every group at SS and FF, at the mean and the midpoint | passes; least setup +75.0 ps (`hr_ready`, SS, midpoint), least hold +10.7 ps (`hr_data[12]`, FF, midpoint) |
+| Port-register skew | within 44.45 ps of the mean arrival | 31.5 ps at SS, 25.9 at TT, 23.0 at FF, 0 of 466 over (`u_ingress/beat_data[106]`, late) |
+| Clock slew | at most 60 ps at TT | 58.7 ps, 0 of 6,253 pins over (`u_ingress/u_init_syndrome/low_q[276]`) |
+| Electrical | slew, capacitance, fan-out | no pin over; worst slew 275.2 ps at SS on `u_engines/_4092_/A2` (the SDCs' limit 288, the specification's 320); scan-enable tree 113.6 ps |
+| Router violations | none | 0 (route 9,581 / 536 / 214 / 1 / 0; ECO route 9,630 / 544 / 208 / 0) |
+| Routing, sign-off | no violation, short or open | 0, 0 and 0 of 56,125 signal nets; 355,060 um of wire; global route 0 overflow |
+| DRC, kit deck | no class beyond a stock block's | pass, 258 rules |
+| LVS trace | clean | pass |
+| IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV, at `u_his0/u_ram`), 2.85% on VSS (19.9 mV, at a memory clock buffer of `u_dec1`) |
+| Power | reported | 73.35 mW on the workload at TT (clock 4.19, registers 5.01, logic 4.96, memories 59.19 mW) |
+| Idle power | at most 15% of the workload's | 7.57% of the standard-cell power |
+| Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes |
+| Flip latency | at most 4 cycles | 4, measured at the ports |
+| Die area | at most 29,000 um2 | 178.038 x 142.830 um, 25,429 um2; core 24,741 um2; utilization 49% |
+| Cells | reported | 52,954 synthesized (52,947 as sign-off counts them), 55,287 at sign-off, 6,720.9 um2 of cells |
+| SLVT share | at most 28% of cells | 178 cells (0.32%) |
+| Clock tree | reported | 370 tree buffers, no delay chain, 8 balance buffers, 231 clock gates (39 leaf gates split into 189 copies); root cells 1.6 to 3.4 um from their pins |
+| Clock branches at SS | reported | mean 285.0 (root), 317.9 (decode), 299.7 (handoff), 282.8 ps (ingress), spread 88.4 / 35.6 / 90.6 / 143.3 ps; `ahb_clk` 129.1 ps, spread 63.3 ps |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 16 of 16 items; 99.87% lines, 99.53% branches; 27 of 30, 17 of 20 |
+| Gate level | pass | gatesim, equiv, rtl, structure, crossings pass |
+| Scan | every chain shifts | 8 chains (836 to 837 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset |
+| Repeatability | two runs of one commit alike | r21 and r20, makes of the same flow in separate clean clones: every stage's database and DEF the same from the floorplan to the final stage, and the views the same but for the date fields of the GDS and SPEF; r19 and r19t had differed after global and detailed route in the numbering of pin-access classes |
+
+Stage times of r21 with 10 threads: synthesis 58 s, floorplan 18 s,
+global placement 308 s, placement 103 s, clock trees 580 s, global route
+517 s, detailed route 2,452 s, ECO 3,826 s (one round), final 397 s, GDS
+22 s, views 185 s (Liberty at SS 65 s and at FF 67 s); the make took
+2 h 46 min in all.
+
+## What changed from Release 1.1 to Release 1.2
+
+The flow builds the clock tree from its structure. Its candidate r20, a
+make of cb27115, failed only the record check, whose file held r19's
+figures (cell area and wire moved by more than 2%), and its `--record`
+run wrote the record that runs/signoff.csv holds (record r20, Release
+Candidate of the Shallower Clock Tree). 699d29f adds records and README
+lines to cb27115, so r21 ran r20's flow. The trials that decided the tree
+are in record t19, Tree Stage Trials for a Shallower Clock Tree.
+
+| Item | r19 (Release 1.1) | r21 (Release 1.2) |
+|---|---|---|
+| Mean `clk` arrival, views' arrival file, SS / FF | 462.2 / 280.2 ps | 282.7 / 170.9 ps |
+| Hold buffers in the final database | 6,179 | 2,502 |
 | Tree buffers; delay chains; balance buffers; clock gates | 930; 84; 27; 42 | 370; 0; 8; 231 |
-| Setup SS / TT / FF, func | +8.2 / +93.7 / +137.9 ps | +3.4 / +97.0 / +137.4 ps, TNS 0 |
-| Hold SS / TT / FF | +27.0 / +18.5 / +7.3 ps | +29.5 / +18.5 / +7.9 ps, TNS 0 |
-| Port-register skew SS / TT / FF | 36.6 / 26.0 / 20.0 ps | 31.5 / 25.9 / 23.0 ps (limit 44.45) |
+| Setup SS / TT / FF, func | +8.2 / +93.7 / +137.9 ps | +3.4 / +97.0 / +137.4 ps |
+| Hold SS / TT / FF | +27.0 / +18.5 / +7.3 ps | +29.5 / +18.5 / +7.9 ps |
+| Port-register skew SS / TT / FF | 36.6 / 26.0 / 20.0 ps | 31.5 / 25.9 / 23.0 ps |
 | Port slack from the mean at SS | least +77.4 ps (fallback) | least +71.1 ps (host) |
 | Read-back, least setup / hold | +72.3 / +22.3 ps | +75.0 / +10.7 ps |
 | Clock slew at TT | 25.1 ps | 58.7 ps (limit 60) |
-| Worst slew at SS | 309.3 ps (limit 320) | 275.2 ps (limit 288) |
+| Worst slew at SS | 309.3 ps (limit 320) | 275.2 ps (limit 288 in the SDCs) |
 | IR drop VDD / VSS | 2.51% / 2.85% | 1.69% / 2.85% |
-| Power; clock, registers, logic, memories | 74.20 mW; 4.80, 5.03, 5.17, 59.19 | 73.35 mW; 4.19, 5.01, 4.96, 59.19 |
+| Power; clock | 74.20 mW; 4.80 mW | 73.35 mW; 4.19 mW |
 | Idle ratio | 0.1234 | 0.0757 |
 | Cells; cell area; utilization | 59,285; 7,051.2 um2; 51% | 55,287; 6,720.9 um2; 49% |
+| Make, 10 threads | 3 h 50 min | 2 h 46 min |
 
 What the flow changes:
 
@@ -143,83 +184,18 @@ What changed from Release 1.0 to Release 1.1:
   four-instance top, and fails if the read-back fails. The port slack from
   the mean arrival is one of the own checks.
 
-## Targets and results of Release 1.1
-
-The figures come from r19: its make's sign-off run, own checks, read-back
-and logs, and the tree stage's and final stage's reports. The release run
-reported the same figures and items, but for the lock and its own paths.
-
-| Target | Required | Measured |
-|---|---|---|
-| Setup, func | 889 ps at SS, TT, FF | +8.2 / +93.7 / +137.9 ps, TNS 0 (SS: `fb_ready` to `u_handoff/fb_data_out_n[14]`); port outputs +64.8 / +146.0 / +190.7 ps |
-| Hold, func and shift | 0 at SS, TT, FF; 5 ps at FF for the chip top | +27.0 / +18.5 / +7.3 ps, TNS 0 (FF: `u_ingress/u_init_syndrome/syndrome[435]` to `u_syndrome/syndrome_q[435]`) |
-| Setup, shift | at every corner | +722.6 / +776.0 / +805.0 ps |
-| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +98.7, `hr_ready` +145.3, host +116.7, fallback +77.4, AHB +1,360.6, scan +116.6 ps |
-| Read-back in the four-instance top | every group at SS and FF, at the mean and the midpoint | passes; least setup +72.3 ps (fallback, SS, midpoint), least hold +22.3 ps (fallback, FF, mean) |
-| Port-register skew | within 44.45 ps of the mean arrival | 36.6 ps at SS, 26.0 at TT, 20.0 at FF, 0 of 467 over (`u_handoff/fb_data_out_n[27]`, late) |
-| Clock slew | at most 60 ps at TT | 25.1 ps, 0 of 6,253 pins over |
-| Electrical | slew, capacitance, fan-out | no pin over; worst slew 309.3 ps at SS (limit 320) on `output5597/A`, the `scan_out[0]` port buffer; scan-enable tree 117.6 ps |
-| Router violations | none | 0 (route 9,413 / 570 / 222 / 6 / 0; ECO route 9,766 / 881 / 682 / 0) |
-| Routing, sign-off | no violation, short or open | 0, 0 and 0 of 60,123 signal nets; 365,790 um of wire; global route 0 overflow |
-| DRC, kit deck | no class beyond a stock block's | pass, 258 rules |
-| LVS trace | clean | pass |
-| IR drop | at most 3% per rail | 2.51% on VDD (17.6 mV, at the buffer ahead of the decode gate), 2.85% on VSS (20.0 mV, at a memory clock buffer of `u_dec1`) |
-| Power | reported | 74.20 mW on the workload at TT |
-| Idle power | at most 15% of the workload's | 12.34% of the standard-cell power |
-| Throughput, `codeword_cycles` | at most 446 | 379.31 cycles at 64 lanes |
-| Flip latency | at most 4 cycles | 4, measured at the ports |
-| Die area | at most 29,000 um2 | 178.038 x 142.830 um, 25,429 um2; core 24,741 um2; utilization 51% |
-| Cells | reported | 52,954 synthesized (52,947 as sign-off counts them), 59,285 at sign-off, 7,051.2 um2 of cells |
-| SLVT share | at most 28% of cells | 144 cells (0.24%) |
-| Hold buffers | reported | 5,505 after the tree stage, 6,179 in the final database (same branch 2,413, memory inputs 1,453, port inputs 1,341, two branches 953, gate enables 19) |
-| Clock branches at SS | reported | mean 461.3 (root), 488.7 (decode), 480.0 (handoff), 475.8 ps (ingress), spread 86.5 / 29.9 / 71.1 / 70.4 ps; `ahb_clk` 174.0 ps, spread 23.0 ps |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 16 of 16 items, 12 runs; 99.87% lines, 99.53% branches; 27 of 30, 17 of 20 |
-| Gate level | pass | gatesim, equiv, rtl, structure, crossings pass |
-| Scan | every chain shifts | 8 chains (836 to 837 flops, 393 on `hclk`) pass, all 15 checked outputs known after reset |
-| Repeatability | two runs of one commit alike | r19 and its twin r19t: every stage's DEF the same through detailed route, every database the same through the tree stage; the databases after global and detailed route differ only in the numbering of pin-access classes |
-
-Stage times of r19 with 10 threads: synthesis 84 s, floorplan 20 s,
-global placement 485 s, placement 114 s, clock trees 925 s, global route
-752 s, detailed route 3,570 s, ECO 5,285 s (one round), final 428 s, GDS
-23 s, views 315 s; the make took 3 h 50 min in all.
-
 ## Open items
 
-Of Release 1.1 (r19):
+Of Release 1.2 (r21):
 
-- Worst slew: 309.3 ps at SS on the input of the `scan_out[0]` port
-  buffer, which the last flop of chain 0 drives over a long wire, lies
-  within 10% of the 320 ps limit. The flow from 3b4f727 limits every pin to
-  288 ps and puts the scan pins under their chains (r20: 275.2 ps).
-- Repeatability: the databases after global route and after detailed
-  route of r19 and r19t differ in 467 and 704 bytes. Their guides and
-  access points are the same; the pin access numbers the pin-access
-  classes of five `AO21x1_ASAP7_75t_SL` instances and the ids of their
-  access points in the order its threads finish. On one thread the step
-  would take about 31 minutes, so it runs on ten. The ECO and later
-  stages were not repeated.
-- The clock pin lies under the south memory pair's west macro (`u_dec0`),
-  and the tree stage legalises `u_gate_ingress/u_icg` 79.8 um from the
-  pin. Moved in the flow at 3b4f727 (r20: root cells 1.6 to 3.4 um from
-  their pins).
-- The abstract view's obstructions stop at y 141.953 um, 0.88 um short of
-  the north edge. The views stage at 8b20ccd covers the die (r20).
-- The ECO's route from the guides costs about 80 minutes a round (r20: 3,671 s
-  for the stage with one round).
-- Six surviving mutants, each with the reason it changes no port value
-  (f04); the bench allows no look inside `dut`, so no test was added.
-- The slew that sign-off read on r12's 56-pin select net (339.7 ps, where
-  the flow read 109 ps) has no found cause, and the fan-out bound removed
-  the net.
-
-Of the candidate r20:
-
-- Release 1.2 has not been made. It needs one uninterrupted `make signoff`
-  of the commit that holds r20's record, from a clean checkout, whose
-  sign-off passes its record check, and then `--release`.
 - Clock slew at TT: 58.7 ps on the clock pin of
-  `u_ingress/u_init_syndrome/low_q[276]`, within 1.3 ps of the 60 ps limit,
-  behind a leaf-gate copy of up to 24 registers that one ICGx4 drives.
+  `u_ingress/u_init_syndrome/low_q[276]`, within 1.3 ps of the 60 ps limit
+  (r19: 25.1 ps). `runs/probes/leaf_clock_slew.tcl` on the final database
+  and the sign-off's TT parasitics found 40 register clock pins over 50 ps,
+  every one behind an ICGx4 copy of 22 to 24 registers. The copies are
+  sized by their register count alone: the worst one's net carries 51.7 um
+  of wire (8.2 fF), where another copy of 24 registers carries 28.8 um
+  (4.5 fF) and reads 40.3 ps (record r21, Release 1.2, section 4).
 - The ingress branch spreads over 143.3 ps at SS, since its few registers
   on leaves of their own come a copy delay before those behind copies.
 - The largest class of hold buffers is at the hard-read inputs of
@@ -227,7 +203,21 @@ Of the candidate r20:
   edge come last of the ungated root, and `u_ingress/beat_data[106]` is the
   latest port register at every corner. Two attempts to clock them earlier
   gave more buffers or a hold miss (t19b, t19d).
-- The ECO and the stages after it have never been run twice on one input.
+- The Liberty midpoint of `clk` now lies 44.0 ps (SS) and 25.9 ps (FF)
+  before the mean arrival (r19: 8.9 and 6.9 ps), and the read-back's least
+  hold, 10.7 ps at `hr_data[12]`, is with the top at the midpoint. Both
+  balance points pass; the integration notes give the slack at each.
+- The pin access of global and detailed route numbers its pin-access
+  classes in the order its threads finish. r21 gave r20's databases byte
+  for byte, but r19 and r19t differed in that numbering, so another run can
+  still differ there.
+- The ECO's route from the guides costs about an hour a round (r21: 3,826 s
+  for the stage with one round).
+- Six surviving mutants, each with the reason it changes no port value
+  (f04); the bench allows no look inside `dut`, so no test was added.
+- The slew that sign-off read on r12's 56-pin select net (339.7 ps, where
+  the flow read 109 ps) has no found cause, and the fan-out bound removed
+  the net.
 
 What is closed: the specification, interface, review tables (R1 to R17),
 reference model and vectors; the RTL of every unit at LANES 64 with stream
@@ -236,9 +226,10 @@ the handoff equivalence test; flat synthesis named by unit with every
 enabled register gated; the grid for IR; the clock tree with its root at
 the clock pins, leaf gates split beside their registers, memory clock
 buffers, chain ends and starts by arrival, chains ordered by clock net and
-port registers near the mean arrival (r20); the scan-enable tree; the flow from synthesis to GDS
-with an ECO stage in rounds, repeatable through detailed route by its DEFs;
-the hand-off views and their read-back inside `make signoff`; Release 1.1.
+port registers near the mean arrival; the scan-enable tree; the flow from
+synthesis to GDS with an ECO stage in rounds, repeated by r21 on every
+stage's database; the hand-off views and their read-back inside
+`make signoff`; Releases 1.1 and 1.2.
 
 ## Documents
 
@@ -310,7 +301,10 @@ commit in separate clones (r19 and r19t) gave the same DEF after every
 stage through detailed route and the same database through the tree stage;
 after global and detailed route the databases differ only in how the
 threaded pin access numbers its pin-access classes and access points
-(record r19, Release 1.1, section 5).
+(record r19, Release 1.1, section 5). Two makes of the flow of cb27115 in
+separate clones (r20 and r21) gave the same database and DEF after every
+stage from the floorplan to the final one, and the same views but for the
+date fields of the GDS and SPEF (record r21, Release 1.2, section 3).
 `scripts/stage_checksums.sh BUILD_FOLDER` prints the sha256 of each stage
 database and of a DEF written from it, to compare two build folders.
 
