@@ -2,7 +2,8 @@
 # leaf_clock_slew.tcl  Clock slew at TT at every register, by driving cell
 # =============================================================================
 #
-# Run from a checkout, on a final database and a TT SPEF of it:
+# Run from a checkout, on a final database and a TT SPEF of it, or on a
+# database with global routes and no SPEF (their estimate is then read):
 #
 #   BUILD_DIR=build/bfd NUM_THREADS=4 DB=build/bfd/6_final.odb \
 #       SPEF=SIGNOFF_OUT/parasitics/TT.spef OUT=slew.txt \
@@ -22,7 +23,16 @@ set ::clock_tree_built 1
 set corners tt
 read_corner_views
 read_mode func
-read_routed_spef tt $::env(SPEF)
+# Without SPEF, a database with global routes is read on their estimate
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_routed_spef tt $::env(SPEF)
+} elseif {[grt::have_routes]} {
+    set_parasitic_estimates
+    estimate_parasitics -global_routing
+    puts "parasitics estimated from the global route"
+} else {
+    error "SPEF is not set and [set ::env(DB)] holds no global route"
+}
 
 set out [open $::env(OUT) w]
 set by_driver [dict create]

@@ -259,7 +259,8 @@ placement, `signoff run --early` on the placed database and the floorplan
 check, and the model tests include the handoff equivalence test. On a
 clean clone with an empty HOME it passed in 10 min 18 s at d807bf3 on
 eight cores, in 19 min 3 s at 3b4f727 on four cores beside two OpenROAD
-runs, and in 13 min 58 s at 53e5b44 on eight cores. The flow
+runs, in 13 min 58 s at 53e5b44 on eight cores, and in 14 min 57 s at
+60cbcf0 on eight cores beside an OpenROAD run on the other seven. The flow
 stages are make targets:
 
 | Target | Result |
