@@ -48,6 +48,7 @@ r20  2026-12-27 cb27115 64        global route +0.1      0.0        +10.1 FF 0  
 r20  2026-12-27 cb27115 64        sign-off     +3.4      0.0        +7.9 FF  0         0       55,287, 49%
 r21  2026-12-27 699d29f 64        global route +0.1      0.0        +10.1 FF 0         0       55,138, 49%
 r21  2026-12-27 699d29f 64        sign-off     +3.4      0.0        +7.9 FF  0         0       55,287, 49%
+t21  2026-12-27 60cbcf0 64        global route +0.2      0.0        +10.1 FF 0         --      54,907, --
 ==== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
@@ -94,7 +95,9 @@ with the new floorplan; its flow was committed as 3b4f727 and 15960e2,
 and the scan order by clock net as cb27115. r20 Release Candidate of the
 Shallower Clock Tree is the make of cb27115 whose record the release is
 held to, and r21 Release 1.2 is the make of 699d29f that makes the release,
-with every stage's database the same as r20's.
+with every stage's database the same as r20's. t21 Trial of a Stronger Cell for
+the Largest Gate Copies tries ICGx5 on the largest leaf-gate copies on
+r21's placement, through global route.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

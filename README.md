@@ -195,7 +195,11 @@ Of Release 1.2 (r21):
   every one behind an ICGx4 copy of 22 to 24 registers. The copies are
   sized by their register count alone: the worst one's net carries 51.7 um
   of wire (8.2 fF), where another copy of 24 registers carries 28.8 um
-  (4.5 fF) and reads 40.3 ps (record r21, Release 1.2, section 4).
+  (4.5 fF) and reads 40.3 ps (record r21, Release 1.2, section 4). ICGx5
+  on the copies of 17 to 24 registers (trial t21, at global route) took the
+  pins over 40 ps from 1,199 to 208 but the worst from 62.3 to 64.3 ps on
+  the estimate, since its wire sets it; the next step is a split that
+  bounds each copy's wire as well as its count. The flow is unchanged.
 - The ingress branch spreads over 143.3 ps at SS, since its few registers
   on leaves of their own come a copy delay before those behind copies.
 - The largest class of hold buffers is at the hard-read inputs of
