@@ -156,6 +156,9 @@ $(STAMPS)/final.sha256: $(FINAL_INPUTS) FORCE
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha256
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 
+# The final stage also writes the netlist and SPEF that the ECO starts from
+$(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
+
 # The DEF, netlist, SPEF and SDC of the final stage go with its database
 $(STAMPS)/gds.sha256: $(GDS_INPUTS) FORCE
 	$(call content_stamp,$(shell klayout -v))
@@ -199,11 +202,15 @@ ECO_BUILD   ?= build/bfd_eco
 ECO_SOURCE  := $(ECO_BUILD)/source
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 ECO_STAMPS  := $(ECO_BUILD)/stamps
+# The ECO's stages run at their own pinned thread count, the one that its
+# candidate run r22 used, whatever count Release 1.2's stages take
+ECO_THREADS ?= 8
+ECO_OPENROAD := NUM_THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS)
 
 ifneq ($(BUILD),$(ECO_BUILD))
 
 START_BUILD := $(BUILD)
-ECO_MAKE    := $(MAKE) BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl ROOT_BUILD=$(START_BUILD) \
+ECO_MAKE    := $(MAKE) BUILD=$(ECO_BUILD) NUM_THREADS=$(ECO_THREADS) RTL_DIR=$(ECO_SOURCE)/rtl ROOT_BUILD=$(START_BUILD) \
                    IDLE_CONFIGS="signoff/bfd_eco_idle.toml signoff/bfd_eco.toml" SIGNOFF_CONFIG=signoff/bfd_eco.toml \
                    SIGNOFF_DEFINES="-D build=$(START_BUILD) -D eco=$(ECO_BUILD)"
 
@@ -253,7 +260,7 @@ $(ECO_STAMPS)/leaves.sha256: $(START_BUILD)/6_final.odb $(START_BUILD)/6_final.s
 	$(call content_stamp,$(shell openroad -version))
 
 $(ECO_BUILD)/clock_leaves_tt.txt: $(ECO_STAMPS)/leaves.sha256
-	$(call run_stage,leaves,BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(START_BUILD)/6_final.odb ECO_START_SPEF=$(START_BUILD)/6_final.spef ECO_LEAVES=$@ $(OPENROAD) flow/eco_clock_leaves.tcl)
+	$(call run_stage,leaves,BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(START_BUILD)/6_final.odb ECO_START_SPEF=$(START_BUILD)/6_final.spef ECO_LEAVES=$@ $(ECO_OPENROAD) flow/eco_clock_leaves.tcl)
 
 # The new cells placed, scanned and routed on the start database, then
 # their timing repaired on extracted parasitics
@@ -263,13 +270,13 @@ $(ECO_STAMPS)/eco_function.sha256: $(START_BUILD)/6_final.odb $(ECO_BUILD)/eco_e
 	$(call content_stamp,$(shell openroad -version))
 
 $(ECO_BUILD)/5_3_eco_function.odb: $(ECO_STAMPS)/eco_function.sha256
-	$(call run_stage,eco_function,BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(START_BUILD)/6_final.odb ECO_LEAVES=$(ECO_BUILD)/clock_leaves_tt.txt $(OPENROAD) flow/eco_function.tcl)
+	$(call run_stage,eco_function,BUILD_DIR=$(ECO_BUILD) ECO_START_DB=$(START_BUILD)/6_final.odb ECO_LEAVES=$(ECO_BUILD)/clock_leaves_tt.txt $(ECO_OPENROAD) flow/eco_function.tcl)
 
 $(ECO_STAMPS)/eco_repair.sha256: $(ECO_BUILD)/5_3_eco_function.odb $(ECO_BUILD)/eco_edits.tcl $(CONSTRAINTS) flow/eco_repair.tcl flow/extract.tcl FORCE
 	$(call content_stamp,$(shell openroad -version))
 
 $(ECO_BUILD)/5_3_eco.odb: $(ECO_STAMPS)/eco_repair.sha256
-	$(call run_stage,eco_repair,BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_repair.tcl)
+	$(call run_stage,eco_repair,BUILD_DIR=$(ECO_BUILD) $(ECO_OPENROAD) flow/eco_repair.tcl)
 
 # Fill, extraction, GDS and views of the patched database
 eco-final: $(ECO_BUILD)/5_3_eco.odb
