@@ -366,6 +366,7 @@ ci-eco:
 
 ci-function:
 	python3 -m pytest -q tests
+	python3 scripts/spec_shift_table.py --check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -D build=$(BUILD) --out $(BUILD)/signoff_function
 
 ci-layout:

@@ -119,10 +119,16 @@ Port      SDC clock    Functional          Scan shift
 ``hclk``  ahb_clk      250 MHz (4 ns)      100 MHz
 ========= ============ =================== ====================================
 
-The two clocks are asynchronous to each other. The macro's port budgets
-count from the mean clock arrival at its own registers (specification,
-section 12.2), so the chip's tree must reach the macro's clock pins earlier
-than the chip's own registers by about the macro's insertion delay. The
+The two clocks are asynchronous to each other and may have any ratio,
+each at or below its rated frequency. ``hclk`` may stop between AHB
+transfers outside a reset. Decodes and both output ports continue, and a
+configuration or snapshot transfer in progress completes once ``hclk`` runs
+again.
+
+The macro's port budgets count from the mean clock arrival at its own
+registers (specification, section 12.2), so the chip's tree must reach the
+macro's clock pins earlier than the chip's own registers by about the
+macro's insertion delay. The
 Liberty views carry that delay only as the earliest and latest clock tree
 path of each clock pin. ``make views`` therefore also writes, for each
 corner, the mean clock arrival at the macro's registers
@@ -238,21 +244,25 @@ Port              Requirement
 ================= ================================================================
 ``rst_n``         core reset, active low, asserted and released at any time, low
                   for at least 8 ``clk`` cycles and 4 ``hclk`` cycles
-``ahb_hresetn``   fabric reset, active low, released on an ``hclk`` edge as AMBA
-                  requires, low for at least 4 ``hclk`` cycles and 8 ``clk`` cycles
+``ahb_hresetn``   fabric reset, active low, asserted and released on an ``hclk``
+                  edge, low for at least 4 ``hclk`` cycles and 8 ``clk`` cycles
 ================= ================================================================
 
-Both clocks must run during either reset. At the nominal frequencies the
-``hclk`` term binds, so each reset lasts at least 16 ns. The two resets can
-be asserted alone or together, in any order and with any overlap.
+A chip whose reset logic asserts ``ahb_hresetn`` asynchronously, as AMBA
+AHB allows, synchronizes the assertion for this macro. Both clocks must run
+during either reset. At the nominal frequencies the ``hclk`` term binds, so
+each reset lasts at least 16 ns. The two resets can be asserted alone or
+together, in any order and with any overlap.
 
 A core reset loses every codeword in flight and ends an output transfer
 without its remaining beats, so the receivers on both output ports should
 be reset with the core or discard a partial transfer. A source that was
 sending a codeword restarts it at beat 0. After a core reset, decodes resume
-only once ``hclk`` runs and ``ahb_hresetn`` is high, because the core takes
-its configuration from the fabric side again. A fabric reset alone leaves
-decodes running and sends the default configuration to the core.
+once the core has captured a configuration again (specification, section
+7.3). The core captures one at once if a configuration request is still up
+when its reset ends. Otherwise the fabric side sends the configuration
+again, which needs ``hclk`` running and ``ahb_hresetn`` high. A fabric reset alone leaves decodes running and
+sends the default configuration to the core.
 
 7 Streams
 =========

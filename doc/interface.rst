@@ -9,8 +9,8 @@ Tagus-BFD Ports and Registers
 1 Ports
 =======
 
-Every port is synchronous to the clock named in the table, except the two
-resets. The table below lists the ports of ``bfd_top``.
+Every port is synchronous to the clock named in the table, except
+``rst_n``. The table below lists the ports of ``bfd_top``.
 
 =================== ===== ====== ======= =========================================
 Port                Dir   Width  Clock   Description
@@ -120,19 +120,23 @@ iteration limit of 20 (specification, section 3.8).
 3.1 Status bits
 ---------------
 
-CONFIG_BUSY is 1 while a configuration write has not yet reached the core's
-staged configuration. SNAPSHOT_BUSY is 1 from a SNAPSHOT write until the
+CONFIG_BUSY is 1 from a configuration write or a fabric reset until the
+core has captured the configuration, and while the configuration is sent
+again after a core reset, from about three ``hclk`` cycles after the reset
+begins. CORE_CONFIGURED gives the core's own state. SNAPSHOT_BUSY is 1 from a SNAPSHOT write until the
 snapshot registers are loaded. SNAPSHOT_VALID is 1 once a snapshot has
 completed since the fabric reset. CORE_CONFIGURED and CORE_IDLE are the
 core's configuration-valid flag and its idle state (no codeword loading,
-waiting, decoding, copied or draining), through two-flop synchronizers.
+waiting, decoding, copied or draining, or being discarded after a framing
+error), through two-flop synchronizers.
 
 3.2 Counters
 ------------
 
 The seven counters are 32-bit core registers that wrap. A core reset clears
-them. The snapshot registers hold the values captured by the last snapshot
-and are cleared by a fabric reset.
+them. A decode is counted in its outcome counter and in SNAP_ITERATIONS
+when it ends, not when its codeword leaves. The snapshot registers hold the
+values captured by the last snapshot and are cleared by a fabric reset.
 
 4 Requests That Meet
 ====================

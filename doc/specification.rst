@@ -55,7 +55,69 @@ table only if both conditions below hold.
   sums to the all-ones row.
 
 The generator writes the table for the model and the include file
-``rtl/bfd_shift_table.vh`` for ``bfd_shift_rom``.
+``rtl/bfd_shift_table.vh`` for ``bfd_shift_rom``. The table below gives
+s(r, j) for block rows r = 0 to 3 and block columns j = 0 to 71, twelve
+columns at a time. It is generated from the same seed, and CI checks that
+it, the model's table and the include file are equal.
+
+.. shift table begin
+.. Written by scripts/spec_shift_table.py from model/gen_shift_table.py (seed 20250); do not edit
+
+======= === === === === === === === === === === === ===
+s(r, j)   0   1   2   3   4   5   6   7   8   9  10  11
+======= === === === === === === === === === === === ===
+r = 0    36 109  35  22  43  11   2  75  79 100  72  55
+r = 1   113  64  46 127 108 101  36  67  50  46  77  97
+r = 2   123 116  11  20  46  82 113  66   4  88   8  81
+r = 3   126  68  58  51  15  83 123 108  33  45 106  18
+======= === === === === === === === === === === === ===
+
+======= === === === === === === === === === === === ===
+s(r, j)  12  13  14  15  16  17  18  19  20  21  22  23
+======= === === === === === === === === === === === ===
+r = 0   103  31 118  66  37  54  49  97  80   5  55  55
+r = 1    68 113  16  23  60  83  97  76  47  71  41  63
+r = 2   118  93  32 104  92  60  89  43  77  88  48  13
+r = 3    28  49 100 127 107  41   6  63   4  24  75   7
+======= === === === === === === === === === === === ===
+
+======= === === === === === === === === === === === ===
+s(r, j)  24  25  26  27  28  29  30  31  32  33  34  35
+======= === === === === === === === === === === === ===
+r = 0    45  19  39  83  52  69  46  67  51  87 100 123
+r = 1    44   8 126  74  59  85 109  92 100   0  84  66
+r = 2   123 124 105  43  86  91  66  21   3  68 123 119
+r = 3    36 116   9 119  99  95  34 115  51  73  90  30
+======= === === === === === === === === === === === ===
+
+======= === === === === === === === === === === === ===
+s(r, j)  36  37  38  39  40  41  42  43  44  45  46  47
+======= === === === === === === === === === === === ===
+r = 0    39  71   9 103  48  45   6  56  60 112 109  64
+r = 1   120 118  10  18  80  35  73  75 118  19 127  14
+r = 2    39 119  77  12  23  91  96  46  23  60  95   9
+r = 3   125 116  65  84 112 126  14 100  85  67  38 110
+======= === === === === === === === === === === === ===
+
+======= === === === === === === === === === === === ===
+s(r, j)  48  49  50  51  52  53  54  55  56  57  58  59
+======= === === === === === === === === === === === ===
+r = 0     4  28 123  74  25  34  66 125 118  24  61 122
+r = 1    72  23  46  54 100   3  14  53  51  41 120  27
+r = 2   100 103   7  54  27   7 101  78  53  85  75  46
+r = 3    99   8  64  90  96  23  72  96  93  18 127   5
+======= === === === === === === === === === === === ===
+
+======= === === === === === === === === === === === ===
+s(r, j)  60  61  62  63  64  65  66  67  68  69  70  71
+======= === === === === === === === === === === === ===
+r = 0    34  97  37  29  38  10  82 109 110  18  72   6
+r = 1    65 101  67  11 117 101  91  53 110  24  14  27
+r = 2    39  18  87  48   3  87  49 117  92   7  11 119
+r = 3   122  92  64  67  66  49  99 107  45 114  81  57
+======= === === === === === === === === === === === ===
+
+.. shift table end
 
 2.3 Encoding
 ------------
@@ -261,9 +323,9 @@ The ingress counts beats from 0. A codeword is accepted only when
 
 * ``hr_last`` on beat b < 71: beats 0 to b are discarded, one framing error
   is counted, and the next beat is beat 0 of a new codeword.
-* Beat 71 without ``hr_last``: the codeword is misframed. Every beat up to
-  and including the next beat with ``hr_last`` is discarded, one framing
-  error is counted, and the beat after it is beat 0.
+* Beat 71 without ``hr_last``: the codeword is misframed. One framing error
+  is counted at beat 71. Every beat up to and including the next beat with
+  ``hr_last`` is discarded, and the beat after it is beat 0.
 
 Each beat is written to the loading channel bank at address j, and its
 contribution (section 2.4) is added to the loading syndrome (beat 0 loads it,
@@ -281,7 +343,10 @@ after a core reset.
 
 ``hr_ready`` is a register. It is 0 during a core reset and while an
 accepted codeword waits for its decode to start (the loading syndrome is
-then in use). It is 1 otherwise.
+then in use). It is 1 otherwise. When nothing else holds the start (section
+4.3), a codeword whose beat 71 transfers in cycle t starts its decode in
+cycle t + 6. ``hr_ready``
+is 1 again from the cycle after each decode start.
 
 4.2 Channel banks
 -----------------
@@ -326,6 +391,10 @@ the handoff buffer ``u_hb``.
 * A handed-off codeword is copied alone before the next decode starts, one
   word per cycle: decisions of block columns 0 to 71 to words 0 to 71, then
   history of block columns 0 to 71 to words 72 to 143.
+
+A copy alone starts in the cycle in which the decode ends, or once the
+buffer is empty, and the next decode can start 69 cycles (converged) or 145
+cycles (handed off) after the copy starts.
 
 The working memory's read port has one user in every cycle, which the
 testbench asserts.
@@ -583,8 +652,12 @@ it falls. The fabric side and every AHB access continue unchanged.
 ----------------
 
 ``ahb_hresetn`` is active low and is used as it arrives, as a synchronous
-reset of every fabric register, because AHB releases it on an ``hclk`` edge
-and a synchronizer would lose the first transfer after release. The slave
+reset of every fabric register except the held configuration copy and the
+synchronizers, because AHB releases it on an ``hclk`` edge and a
+synchronizer would lose the first transfer after release. It must be
+asserted and released on an ``hclk`` edge. A chip whose reset logic asserts
+it asynchronously, as AMBA AHB allows, synchronizes the assertion for this
+macro. The slave
 accepts an address phase in the first cycle after it rises. A fabric reset
 returns every AHB register to its default and then sends the default
 configuration to the core. Decodes continue. A codeword that starts before
@@ -631,7 +704,10 @@ the request.
 7.5 Minimum reset lengths
 -------------------------
 
-Both clocks run during a reset. ``rst_n`` must stay low for at least 8
+Both clocks run during a reset. ``hclk`` may stop between AHB transfers
+outside a reset. Decodes and both output ports continue, and a
+configuration or snapshot transfer in progress completes once ``hclk`` runs
+again. ``rst_n`` must stay low for at least 8
 ``clk`` cycles and at least 4 ``hclk`` cycles. ``ahb_hresetn`` must stay low
 for at least 4 ``hclk`` cycles and at least 8 ``clk`` cycles. These lengths
 cover the reset synchronizer, the gate latch cycle and the flushing of every
