@@ -50,6 +50,7 @@ r21  2026-12-27 699d29f 64        global route +0.1      0.0        +10.1 FF 0  
 r21  2026-12-27 699d29f 64        sign-off     +3.4      0.0        +7.9 FF  0         0       55,287, 49%
 t21  2026-12-27 60cbcf0 64        global route +0.2      0.0        +10.1 FF 0         --      54,907, --
 r22  2026-12-27 348f17e 64        ECO sign-off +0.4      0.0        +7.9 FF  0         0       55,424, 49%
+r23  2026-12-28 f111248 64        ECO sign-off +0.4      0.0        +7.9 FF  0         0       55,424, 49%
 ==== ========== ======= ========= ============ ========= ========== ======== ========= ======= ====================================
 
 At sign-off, slack and hold are from signoff's extracted timing and DRC is
@@ -100,7 +101,9 @@ with every stage's database the same as r20's. t21 Trial of a Stronger Cell for
 the Largest Gate Copies tries ICGx5 on the largest leaf-gate copies on
 r21's placement, through global route. r22 ECO Candidate is the first make
 of the iteration-limit ECO on r21's database to its sign-off, with its two
-trials; it wrote the ECO's record.
+trials; it wrote the ECO's record. r23 Release 1.3 is the make of f111248
+from an empty folder that makes the release: Release 1.2's database equal
+to r21's, then the ECO, with every figure equal to r22's.
 The testbench runs are in f01 Testbench, Bench Check and Mutants, f03
 Function Checks after the Loading Split and f04 Mutant Survivors, and the
 project's scripts in f02 Scan Shift, Four-State and Cell Share Scripts.

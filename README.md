@@ -11,46 +11,110 @@ clock `hclk` (`ahb_clk`) at 250 MHz. The macro holds seven memories: two
 channel banks and the handoff buffer (`fakeram_256x128`), and the decision
 and history working memories (`fakeregfile_128x64`).
 
-Release 1.2 is r21: one uninterrupted `make signoff NUM_THREADS=10` in a
-clean clone of 699d29f with an empty build folder, an empty HOME, a bare
-environment and no stage run outside make. It ended with SIGNOFF PASS (29
-checks passed, the record check against the committed record of r20 among
-them), the own checks passed and the views read back in the four-instance
-top without a miss. Once the make had ended, `signoff run signoff/bfd.toml
---release` on its build folder, with the lock in place, gave SIGNOFF PASS
-with the release bars: 29 checks passed, the lock and the record among them
-(record r21, Release 1.2). Every stage's database and DEF, from the
-floorplan to the final stage, and every view are byte for byte those of
-r20, the candidate run of the same flow, but for the date fields of the GDS
-and the SPEF. Release 1.1 is r19 of 167cdef, whose clock tree was deeper
-(462.2 ps of mean `clk` arrival at SS and 6,179 hold buffers), and it stays
-buildable from that commit; Release 1.0 was r13's final database, made by a
-make that was started four times under an earlier flow, and is not rebuilt.
-Every figure below is r21's unless a row says otherwise.
+Release 1.3 is r23: one uninterrupted `make signoff-eco NUM_THREADS=10` in
+a clean clone of f111248 with an empty build folder, an empty HOME, a bare
+environment and no stage run outside make, on a machine that held no
+earlier build. It is Release 1.2 with a configurable iteration limit,
+MAX_ITER in bits 24:20 of TREND (specification, sections 3.8 and 15), made
+as a functional ECO on Release 1.2's final database. The make rebuilt
+Release 1.2's database, byte for byte the same as r21's after every stage,
+then ran the ECO's stages and their sign-off against
+`signoff/bfd_eco.toml`, which read SIGNOFF PASS (30 checks passed, the
+frozen design and the record check against r22's rows among them); the own
+checks passed and the views read back in the four-instance top without a
+miss. Once the make had ended, `signoff run signoff/bfd_eco.toml --release`
+on its build folder, with the lock in place, gave SIGNOFF PASS with the
+release bars: 30 checks passed, the lock and the record among them (record
+r23, Release 1.3). Every figure equals that of r22, the ECO's candidate.
 
-Release 1.3 is in progress. It is Release 1.2 with a configurable
-iteration limit, MAX_ITER in bits 24:20 of TREND (specification, sections
-3.8 and 15), made as a functional ECO on Release 1.2's final database:
-`rtl/`, `tb/`, `tests/cases/` and Release 1.2's flow are unchanged, so
-`make signoff` at this commit still builds and signs off Release 1.2,
-and `make signoff-eco` builds Release 1.2's database and then the ECO
-on it, to its own sign-off (`signoff/bfd_eco.toml`). Its candidate run is
-r22 (section "Release 1.3 candidate" below); the release run, one
-uninterrupted clean make of `signoff-eco`, has not been made.
+Release 1.2 is r21 of 699d29f, and `rtl/`, `tb/`, `tests/cases/` and its
+flow are unchanged since, so `make signoff` still builds and signs off
+Release 1.2 (the stage checksums of r23 show the same database), and
+`make signoff-eco` builds Release 1.2 and then Release 1.3. Release 1.1 is
+r19 of 167cdef, whose clock tree was deeper, and it stays buildable from
+that commit; Release 1.0 was r13's final database, made by a make that was
+started four times under an earlier flow, and is not rebuilt. Every figure
+below names its run.
 
-![Layout of run r21](doc/images/bfd_final_r20.png)
+![Layout of run r23](doc/images/bfd_final_r22.png)
 
-The picture shows the GDS of r21 on M3 to M7 (178.0 x 142.8 um), drawn by
-`flow/gds_image.py` in the GDS stage; it is the same file as r20's, byte
-for byte. It shows the channel banks at the west with the initial-syndrome
-rows above and below them, the decode band in the middle, the working
-memories at the band's north and south edges and the handoff buffer at the
-east; the clock pins are at the middle of the south edge. Below it, r21's
-static drop (VDD left, VSS right; blue none to red 3%), drawn by
-`scripts/ir_map.py` from the drop files of the make's sign-off run, again
-the same file as r20's.
+The picture shows the GDS of r23 on M3 to M7 (178.0 x 142.8 um), drawn by
+`flow/gds_image.py` in the ECO's GDS stage; it is the same file as r22's,
+byte for byte, and differs from Release 1.2's only in the ECO's new cells,
+since the ECO moved no cell. It shows the channel banks at the west with
+the initial-syndrome rows above and below them, the decode band in the
+middle, the working memories at the band's north and south edges and the
+handoff buffer at the east; the clock pins are at the middle of the south
+edge. Below it, r23's static drop (VDD left, VSS right; blue none to red
+3%), drawn by `scripts/ir_map.py` from the drop files of the make's
+sign-off run, again the same file as r22's.
 
-![Static drop of run r21](doc/images/bfd_ir_r20.png)
+![Static drop of run r23](doc/images/bfd_ir_r22.png)
+
+## Targets and results of Release 1.3
+
+The figures come from r23: its make's sign-off run and `--release` run,
+own checks, read-back and logs; the hold buffers are counted in its final
+database by `scripts/hold_buffers.tcl`. The table gives Release 1.2's
+targets and the ECO's own (record r23, Release 1.3).
+
+| Target | Required | r23 |
+|---|---|---|
+| Frozen | ports, pins, pin order, outline, placement, M8, M9, V7, V8 | 0 changes beyond the 98 removed cells listed under `except`; 235 cells added (21 flops, 200 cone cells, 14 hold buffers), 0 resized or moved |
+| Nets rerouted | at most 5% of the signal nets | 624 of 56,262 (1.1%) |
+| New flops' leaves | none over 50 ps at TT before the ECO | largest 34.0 ps on Release 1.2's database, 49.1 ps after the ECO (r22's leaf report; r23's stages gave the same leaves) |
+| Setup, func | 889 ps at SS, TT, FF | +0.4 / +96.8 / +137.5 ps, TNS 0 (SS: `u_popcount/half_sum_q[6]` to the stage-D kill register `u_syndrome/g_commit[6].commit_kill`) |
+| Hold, func and shift | 0 at SS, TT, FF; 5 ps at FF for the chip top | +29.5 / +18.5 / +7.9 ps (FF: `u_ingress/beat_data[31]` to the scan input of `u_ingress/beat_data[29]`) |
+| Setup, shift | at every corner | +702.6 / +762.5 / +794.6 ps |
+| Port-register skew | within 44.45 ps of the mean arrival | 31.3 ps at SS, 25.8 at TT, 22.9 at FF, 0 of 466 over |
+| Port slack from the mean arrival | 44 ps for every group at SS | hard-read +146.2, `hr_ready` +62.6, host +71.0, fallback +84.4, AHB +1,332.5, scan +164.8 ps |
+| Read-back in the four-instance top | every group at SS and FF, at the mean and the midpoint | passes |
+| Clock slew | at most 60 ps at TT | 58.7 ps, 0 of 6,274 pins over (`u_ingress/u_init_syndrome/low_q[276]`) |
+| Electrical | slew, capacitance, fan-out | no pin over; worst slew 275.2 ps at SS on `u_engines/_4092_/A2` (the SDCs' limit 288) |
+| Hold buffers | at most 3,500 | 2,516 (port inputs 905, memory inputs 634, two branches 534, same branch 419, output ports 17, gate enables 7) |
+| Routing, DRC, LVS | clean | 0 violations, shorts and opens of 56,262 signal nets; 357,862 um of wire; kit deck pass (258 rules); LVS pass |
+| IR drop | at most 3% per rail | 1.69% on VDD (11.8 mV, at `u_his0/u_ram`), 2.85% on VSS (19.9 mV) |
+| Power, idle power | reported; idle at most 15% | 73.36 mW on the workload at TT (clock 4.19, registers 5.01, logic 4.96, memories 59.19 mW); idle ratio 0.0759 |
+| Throughput, flip latency | at most 446 cycles; 4 | 379.31 cycles at 64 lanes; 4 |
+| Die area, cells | at most 29,000 um2 | 178.038 x 142.830 um, 25,429 um2 as in Release 1.2; 53,137 synthesized, 55,424 at sign-off, 6,738.9 um2 of cells |
+| SLVT share | at most 28% of cells | 183 cells (0.33%) |
+| Bench, coverage, mutants | patched RTL; 90%; 85% and 70% | 16 of 16 items; 99.87% lines, 99.77% branches; 27 of 30, 17 of 20 (the six survivors of Release 1.2) |
+| Gate level | pass | gatesim, equiv (against the patched synthesis), rtl (against the patched RTL), structure, crossings pass |
+| Scan | every chain shifts | 8 chains (836 to 847 flops, 403 on `hclk`) pass, all 15 checked outputs known after reset |
+| LEF | equal to Release 1.2's | byte for byte (sha256 c4e6dddb...) |
+| Repeatability | two runs alike | Release 1.2's stages equal to r20's and r21's by database and DEF on a new machine; the ECO's stages gave r22's figures, all 21 record figures equal (r22's databases were not on the machine to compare) |
+
+Stage times of r23: Release 1.2's stages 5,813 s at 10 threads (detailed
+route 1,387 s, ECO 2,828 s); the ECO's synthesis 53 s and leaf slews 40 s,
+`eco_function` 1,385 s and `eco_repair` 3,424 s (two rounds, each with a
+detailed route of the whole die) at 8 threads; ECO final, GDS and views
+573 s; the make took 3 h 35 min in all.
+
+## What changed from Release 1.2 to Release 1.3
+
+The RTL, bench and model changes are patches in `eco/` that make applies
+to copies in `build/bfd_eco/source/` (specification, section 15.1):
+TREND bits 24:20 hold MAX_ITER, the fabric side decodes it into the limit
+L before the held copy, the core's staged and active configuration carry
+L, the trend unit registers its compare with L, and the sequencer stops
+issue at L. The bench gains five tests with 13 vector sets, and the
+patched model 97 tests. The ECO stage (section 15.2) compares both
+synthesized netlists cone by cone, places the new cells in free sites with
+every cell of Release 1.2 locked, puts the 21 new flops on existing leaves
+and in their scan chains, routes the changed nets incrementally and
+repairs only the ECO's cells. Its candidate r22 decided the RTL form and
+the repair moves in two trials (record r22, ECO Candidate).
+
+| Item | r21 (Release 1.2) | r23 (Release 1.3) |
+|---|---|---|
+| Setup SS / TT / FF, func | +3.4 / +97.0 / +137.4 ps | +0.4 / +96.8 / +137.5 ps |
+| Hold SS / TT / FF | +29.5 / +18.5 / +7.9 ps | +29.5 / +18.5 / +7.9 ps |
+| Port-register skew SS | 31.5 ps | 31.3 ps |
+| Port slack from the mean, SS | `hr_ready` +115.7, host +71.1 ps | `hr_ready` +62.6, host +71.0 ps |
+| Hold buffers | 2,502 | 2,516 |
+| Power; idle ratio | 73.35 mW; 0.0757 | 73.36 mW; 0.0759 |
+| Cells at sign-off; cell area | 55,287; 6,720.9 um2 | 55,424; 6,738.9 um2 |
+| Synthesized cells | 52,954 | 53,137 |
 
 ## Targets and results of Release 1.2
 
@@ -96,56 +160,6 @@ global placement 308 s, placement 103 s, clock trees 580 s, global route
 517 s, detailed route 2,452 s, ECO 3,826 s (one round), final 397 s, GDS
 22 s, views 185 s (Liberty at SS 65 s and at FF 67 s); the make took
 2 h 46 min in all.
-
-## Release 1.3 candidate
-
-r22 (record r22, ECO Candidate) is the first make of the ECO to its
-sign-off: `make eco-function`, then `make signoff-eco
-SIGNOFF_OPTIONS=--record`, in the working checkout on a copy of r21's
-build folder, whose stamps all matched, so no stage of Release 1.2 ran
-again. Its sign-off run read SIGNOFF FAIL with 28 checks passed; the one
-failure was the `[frozen]` placement item, on the 98 dead cells that the
-ECO removes, which the configuration now lists under `except` (with them,
-`--only frozen` passes on r22's folder). Its `--record` run wrote the
-ECO's rows of runs/signoff.csv. The release run, one uninterrupted clean
-make of `signoff-eco` from the release commit, and its `--release` run
-have not been made.
-
-![Layout of run r22](doc/images/bfd_final_r22.png)
-
-r22's GDS on M3 to M7 and its static drop (below) are drawn as r21's are;
-the ECO moved no cell of r21, so the picture differs from r21's only in its new cells.
-
-![Static drop of run r22](doc/images/bfd_ir_r22.png)
-
-The table below gives r22's figures against Release 1.2's targets and the
-ECO's own; every figure is r22's sign-off run's unless a row says
-otherwise.
-
-| Target | Required | r22 |
-|---|---|---|
-| Frozen | ports, pins, pin order, outline, placement, M8, M9, V7, V8 | 0 changes but the 98 removed cells under `except`; 235 cells added (21 flops, 200 cone cells, 14 hold buffers), 0 resized or moved |
-| Nets rerouted | at most 5% of the signal nets | 624 of 56,262 (1.1%) |
-| New flops' leaves | none over 50 ps at TT in r21 | largest 34.0 ps in r21 (49.1 ps after the ECO) |
-| Setup, func | at SS, TT, FF | +0.4 / +96.8 / +137.5 ps (SS: `u_popcount/half_sum_q[6]` to the stage-D kill register `u_syndrome/g_commit[6].commit_kill`) |
-| Hold | 0; 5 ps at FF | +29.5 / +18.5 / +7.9 ps |
-| Port-register skew | within 44.45 ps | 31.3 ps at SS, 25.8 at TT, 22.9 at FF |
-| Clock slew | at most 60 ps at TT | 58.7 ps, unchanged (`u_ingress/u_init_syndrome/low_q[276]`) |
-| Worst slew | within 288 ps | 275.2 ps at SS, unchanged |
-| Hold buffers | at most 3,500 | 2,516 (port inputs 905, memory inputs 634, two branches 534, same branch 419, output ports 17, gate enables 7) |
-| IR drop | at most 3% per rail | 1.69% VDD, 2.85% VSS |
-| Power | reported | 73.36 mW on the workload at TT |
-| Throughput, flip latency | at most 446 cycles; 4 | 379.31 cycles; 4 |
-| Bench, coverage, mutants | patched RTL | 16 of 16 items; 99.87% lines, 99.77% branches; 27 of 30, 17 of 20 (the six survivors of Release 1.2, draws 10, 15, 27, 93, 105 and 109) |
-| Gate level | pass | gatesim, equiv (against the patched synthesis), rtl (against the patched RTL), structure, crossings pass |
-| DRC, LVS, routing | clean | pass, pass, 0 violations, shorts and opens |
-| LEF | equal to Release 1.2's | byte for byte (sha256 c4e6dddb...) |
-| Cells, area | reported | 53,137 synthesized; 6,738.9 um2 of cells; die 25,429 um2 as before |
-
-The ECO stage took 2,820 s for the edits, placement and first route, and
-6,189 s for two rounds of repair, each with its route, against 2 h 46 min
-for a full make of Release 1.2; each route walked the whole die for about
-35 minutes.
 
 ## What changed from Release 1.1 to Release 1.2
 
@@ -283,14 +297,13 @@ Of Release 1.2 (r21):
   the flow read 109 ps) has no found cause, and the fan-out bound removed
   the net.
 
-Of Release 1.3 (issue of the iteration limit, r22):
+Of Release 1.3 (r23):
 
-- The release run has not been made: one uninterrupted clean make of
-  `signoff-eco` from the release commit, with Release 1.2's database built
-  inside it and its record check against r22's rows, then `--release` with
-  the lock in place. Its ECO stage is also the second run of that stage from
-  Release 1.2's database, which would show whether two runs give the same
-  patched database; no second run has been made yet.
+- The ECO's stages ran twice from Release 1.2's database (r22 and r23) and
+  gave the same figures, every count of their logs and all 21 record
+  figures, but r22's databases were gone with its machine, so no byte
+  comparison of the patched database was made. r23's sums stand in its
+  record for the next run.
 - Setup at SS is +0.4 ps on the stage-D kill registers
   (`u_popcount/half_sum_q[6]` to `u_syndrome/g_commit[6].commit_kill`),
   where r21 had +69.0 ps on that path: the copied rule cells are placed
@@ -300,8 +313,15 @@ Of Release 1.3 (issue of the iteration limit, r22):
   gains six pins: `hr_ready`'s slack from the mean arrival falls from
   +115.7 to +62.6 ps (floor 44 ps). A leaf should be taken after the
   buffers that already carry its signal, nearest the new cell.
-- Each of the ECO stage's three detailed routes walks the whole die for
-  about 35 minutes, however few nets it routes.
+- Each of the ECO stage's three detailed routes walks the whole die
+  (about 35 minutes each on r22's machine, 16.5 to 19 on r23's), however few
+  nets it routes.
+- Clock slew at TT stays 58.7 ps, within 1.3 ps of its limit, as in
+  Release 1.2.
+- `duplicates` lists the extract, worst-slack and net-pin procs of
+  `flow/eco_repair.tcl` beside those of `flow/eco.tcl`, which is Release
+  1.2's flow and stays unchanged, and the fixtures of `eco/tests` beside
+  those of `tests/`.
 
 What is closed: the specification, interface, review tables (R1 to R18),
 reference model and vectors; the RTL of every unit at LANES 64 with stream
@@ -313,7 +333,9 @@ buffers, chain ends and starts by arrival, chains ordered by clock net and
 port registers near the mean arrival; the scan-enable tree; the flow from
 synthesis to GDS with an ECO stage in rounds, repeated by r21 on every
 stage's database; the hand-off views and their read-back inside
-`make signoff`; Releases 1.1 and 1.2.
+`make signoff`; Releases 1.1, 1.2 and 1.3, the last with the
+iteration limit as an ECO and its own sign-off; the shift table in the
+specification, checked in CI against the model and the RTL.
 
 ## Documents
 
@@ -340,7 +362,10 @@ new, empty folder of its own, removed when the run passes. It runs the
 model tests and `signoff run signoff/bfd.toml --only
 lock,design,bench,mutants,coverage` beside the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
-check, and the model tests include the handoff equivalence test. Beside
+check, and the model tests include the handoff equivalence test. It also
+checks that the shift table of the specification (section 2.2), the
+model's table and the RTL's include file equal the generator's table of
+its seed (`scripts/spec_shift_table.py --check`). Beside
 them it patches the ECO's copies (`make eco-source`) and runs the patched
 model's tests and `signoff run signoff/bfd_eco.toml --only
 lock,design,bench`; the patched RTL's coverage and mutants run in
@@ -364,6 +389,10 @@ flow stages are make targets:
 | `make integration` | the views read back in a four-instance top at SS and FF, with the top's registers at the views' mean clock arrival and at the Liberty midpoint (`build/bfd/integration/`); fails if any read-back has a port group with negative slack |
 | `make signoff` | the project's own checks (log in `build/bfd/logs/own_checks.log`) and the views with their read-back (`build/bfd/logs/integration.log`) beside `signoff run signoff/bfd.toml`, all to the end; fails if any fails |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make eco-source`, `make eco-synth` | Release 1.3's copies of the RTL, model and bench with the patches of `eco/` applied (`build/bfd_eco/source/`), and their synthesis as Release 1.2's |
+| `make eco-function` | `build/bfd_eco/5_3_eco.odb`: the cone comparison of both synthesized netlists, the leaf slews at TT, the new cells placed, scanned, clocked and routed on Release 1.2's `6_final.odb`, then up to two rounds of repair of the ECO's cells |
+| `make eco-final` | fill, extraction, GDS and views of the patched database, in `build/bfd_eco/` |
+| `make signoff-eco` | Release 1.2's database, the ECO and `make signoff` of the patched design against `signoff/bfd_eco.toml`, with its own checks and read-back |
 
 `build/` may be a link to a folder outside the checkout. A stage runs again
 when the content of its inputs changes. Of `flow/settings.tcl` and
@@ -372,7 +401,8 @@ and the procs that it called, as `flow/record.tcl` records them next to the
 stage's stamp in `build/bfd/stamps/`, so an edit to any other setting runs
 nothing again. `scripts/check_stamps.sh build/bfd` checks this on a build
 made through floorplan. `NUM_THREADS` (default 8) sets the OpenROAD thread
-count. Synthesis sorts the design after splitting nets and naming the
+count; the ECO's stages take `ECO_THREADS` (default 8, the count of
+r22). Synthesis sorts the design after splitting nets and naming the
 flops, since their creation order varied from run to run: r14's synthesis
 of r13's inputs gave the same cells with nets bound to other ports of the
 unit modules, and its tree stage then came out otherwise. With the sort
@@ -409,4 +439,6 @@ database and of a DEF written from it, to compare two build folders.
 | `flow/` | flow scripts, one per stage, and the settings |
 | `scripts/` | the project's own checks and reports: floorplan, ready paths, scan shift, four-state, cell share, unit cells, idle ratio, port slack from the mean clock arrival, hold buffers by class, view read-back, drop map, stamps, stage checksums |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | Release 1.3's RTL, model and bench patches, its vector sets, model tests and design description |
+| `doc/` | specification, interface description, review tables and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
