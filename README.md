@@ -372,8 +372,9 @@ lock,design,bench`; the patched RTL's coverage and mutants run in
 `make signoff-eco`. On a clean clone with an empty HOME it passed in 14 min
 57 s at 60cbcf0 on eight cores beside an OpenROAD run, and with the ECO's
 part in 15 min 29 s at 348f17e on seven cores beside an OpenROAD run and
-in 16 min 9 s at 0039c4e on eight cores with nothing else running, and with the shift-table check in 9 min 13 s at c0365fc on
-15 cores with nothing else running. The
+in 16 min 9 s at 0039c4e on eight cores with nothing else running. With
+the shift-table check it passed in 9 min 13 s at c0365fc, on the machine
+of r23 (15 cores, nothing else running). The
 flow stages are make targets:
 
 | Target | Result |
