@@ -120,15 +120,16 @@ iteration limit of 20 (specification, section 3.8).
 3.1 Status bits
 ---------------
 
-CONFIG_BUSY is 1 from a configuration write or a fabric reset until the
-core has captured the configuration, and while the configuration is sent
-again after a core reset, from about three ``hclk`` cycles after the reset
-begins. CORE_CONFIGURED gives the core's own state. SNAPSHOT_BUSY is 1 from a SNAPSHOT write until the
-snapshot registers are loaded. SNAPSHOT_VALID is 1 once a snapshot has
-completed since the fabric reset. CORE_CONFIGURED and CORE_IDLE are the
-core's configuration-valid flag and its idle state (no codeword loading,
-waiting, decoding, copied or draining, or being discarded after a framing
-error), through two-flop synchronizers.
+CONFIG_BUSY is 1 from a configuration write or a fabric reset until the core
+has captured the configuration, and while the configuration is sent again
+after a core reset, from at most four ``hclk`` cycles after the core takes
+its reset (specification, section 7.1). CORE_CONFIGURED gives the core's own
+state. SNAPSHOT_BUSY is 1 from a SNAPSHOT write until the snapshot registers
+are loaded. SNAPSHOT_VALID is 1 once a snapshot has completed since the
+fabric reset. CORE_CONFIGURED and CORE_IDLE are the core's
+configuration-valid flag and its idle state (no codeword loading, waiting,
+decoding, copied or draining, or being discarded after a framing error),
+through two-flop synchronizers.
 
 3.2 Counters
 ------------

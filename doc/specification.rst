@@ -385,9 +385,11 @@ the handoff buffer ``u_hb``.
   (block column j, and at 64 lanes half j's macro). Column j is read four
   cycles before the new codeword writes it. Block columns 0 to 67 are
   copied to buffer words 0 to 67.
-* A converged codeword with no accepted codeword waiting when the decoder
-  is idle and the buffer is empty is copied alone, one block column per
-  cycle. A decode cannot start while such a copy runs.
+* A converged codeword is copied alone, one block column per cycle, when
+  the decoder is idle, the buffer is empty and no accepted codeword has its
+  loading syndrome complete (section 4.1). A codeword accepted in the five
+  cycles before the decode ends therefore starts 69 cycles after the copy
+  starts. A decode cannot start while such a copy runs.
 * A handed-off codeword is copied alone before the next decode starts, one
   word per cycle: decisions of block columns 0 to 71 to words 0 to 71, then
   history of block columns 0 to 71 to words 72 to 143.
